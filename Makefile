@@ -52,7 +52,30 @@ early-ch: ch-place
 early-top: top-synth
 	$(SIGNOFF) run signoff/thelxinoe_mc.toml --early $(TOP_SYNTH)
 
+# FULL SIGN-OFF
+# Both levels from a clean checkout to GDS, then the sign-off command on each
+# and the project's own checks. It takes hours and runs outside CI. Every step
+# after the layouts runs, and the target fails if any of them failed.
+SIGNOFF_STEPS = signoff-ch signoff-top checks top-clock flat-timing
+
+.PHONY: signoff signoff-ch signoff-top
+signoff:
+	$(MAKE) ch-final
+	$(MAKE) top-final
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff: all steps ran; see each verdict above"
+
+signoff-ch:
+	$(SIGNOFF) run signoff/mc_channel.toml
+
+signoff-top:
+	$(SIGNOFF) run signoff/thelxinoe_mc.toml
+
 # FLOW FRAGMENTS
 include flow/mc_channel.mk
 include flow/thelxinoe_mc.mk
 include scripts/checks.mk
+-include scripts/flat_timing.mk

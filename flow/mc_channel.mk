@@ -30,6 +30,7 @@ CH_PLACE_INPUTS = $(CH_FLOORPLAN_INPUTS) \
   $(CH_HERE)/flow/scripts/scan_stitch.tcl $(CH_HERE)/flow/mc_channel/pins.tcl \
   $(CH_HERE)/flow/common/report_place.tcl
 CH_CTS_INPUTS = $(CH_PLACE_INPUTS) \
+  $(CH_HERE)/flow/common/pin_flops.tcl \
   $(CH_HERE)/flow/common/set_rc.tcl $(CH_HERE)/flow/mc_channel/cts.tcl \
   $(CH_HERE)/flow/common/check_chains.tcl $(CH_HERE)/flow/common/report_corners.tcl
 CH_ROUTE_INPUTS = $(CH_CTS_INPUTS) $(CH_HERE)/flow/mc_channel/grt.tcl \
@@ -60,11 +61,11 @@ endef
 
 .PHONY: ch-synth ch-floorplan ch-place ch-cts ch-route ch-final ch-clean
 ch-synth:
-	$(call ch_stamp,synth,$(CH_SYNTH_INPUTS),synth floorplan place cts route finish,CLOCK TREE)
+	$(call ch_stamp,synth,$(CH_SYNTH_INPUTS),synth floorplan place cts route finish,FLOORPLAN)
 	$(CH_MAKE) synth
 
 ch-floorplan: ch-synth
-	$(call ch_stamp,floorplan,$(CH_FLOORPLAN_INPUTS),floorplan place cts route finish,CLOCK TREE)
+	$(call ch_stamp,floorplan,$(CH_FLOORPLAN_INPUTS),floorplan place cts route finish,PLACEMENT)
 	$(CH_MAKE) floorplan
 
 ch-place: ch-floorplan

@@ -55,16 +55,25 @@ TOP_VIEW_FILES = $(TOP_VIEWS)/mc_channel.lef \
   $(addprefix $(TOP_VIEWS)/mc_channel_,slow.lib fast.lib typical.lib)
 
 # Stage inputs, each stage counting those before it
-TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) $(TOP_VIEW_FILES) \
+# Synthesis reads the partition's interface alone, and floorplan and placement
+# its abstract. Its timing views enter from the clock tree on, so that the
+# routed partition's views restart the top at its tree.
+TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) \
   $(TOP_HERE)/flow/common/synth.tcl \
   $(TOP_HERE)/constraints/thelxinoe_mc.func.sdc
-TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH_INPUTS) \
+TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH_INPUTS) $(TOP_VIEWS)/mc_channel.lef \
   $(TOP_HERE)/flow/thelxinoe_mc/die.tcl $(TOP_HERE)/flow/thelxinoe_mc/floorplan.tcl \
   $(TOP_HERE)/flow/thelxinoe_mc/scan_swap.tcl $(TOP_HERE)/flow/scripts/scan_swap.tcl \
   $(TOP_HERE)/flow/thelxinoe_mc/pdn.tcl
 TOP_PLACE_INPUTS = $(TOP_FLOORPLAN_INPUTS) \
   $(TOP_HERE)/flow/thelxinoe_mc/pins.tcl $(TOP_HERE)/flow/thelxinoe_mc/scan_stitch.tcl \
   $(TOP_HERE)/flow/scripts/scan_stitch.tcl $(TOP_HERE)/flow/thelxinoe_mc/report_place.tcl
+TOP_CTS_INPUTS = $(TOP_PLACE_INPUTS) $(TOP_VIEW_FILES) \
+  $(TOP_HERE)/flow/common/set_rc.tcl $(TOP_HERE)/flow/thelxinoe_mc/clock_trunk.tcl \
+  $(TOP_HERE)/flow/thelxinoe_mc/cts.tcl $(TOP_HERE)/flow/thelxinoe_mc/sram_clock.tcl
+TOP_ROUTE_INPUTS = $(TOP_CTS_INPUTS)
+TOP_FINAL_INPUTS = $(TOP_ROUTE_INPUTS) $(TOP_HERE)/flow/thelxinoe_mc/layer_rc.tcl
+TOP_LOGS = $(TOP_WORK)/logs/asap7/thelxinoe_mc/base
 
 # Content stamps
 # ORFS redoes a stage by file dates and doesn't see the hook scripts. A stage

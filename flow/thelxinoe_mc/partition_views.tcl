@@ -15,7 +15,10 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # The tree exists from the CTS database on
 set ::clock_tree_built [expr {![regexp {^[123]_} [file tail $source]]}]
 read_sdc $::env(PARTITION_VIEW_SDC)
-if {[regexp {^3_} [file tail $source]] || $::clock_tree_built} {
+set spef [file rootname $source].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} elseif {[regexp {^3_} [file tail $source]] || $::clock_tree_built} {
   estimate_parasitics -placement
 }
 
