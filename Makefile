@@ -78,4 +78,4 @@ signoff-top:
 include flow/mc_channel.mk
 include flow/thelxinoe_mc.mk
 include scripts/checks.mk
--include scripts/flat_timing.mk
+include scripts/flat_timing.mk

@@ -71,6 +71,10 @@ export PLACE_DENSITY ?= 0.65
 # while global routing of the same placement had no overflow (M3 74%)
 export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
+# Pin registers go to their pins before detailed placement; the wbf_data beats
+# alone have 256
+export PRE_DETAIL_PLACE_TCL = $(CH_ROOT)/flow/common/pin_flops.tcl
+export PIN_FLOP_MIN = 256
 
 # CLOCK TREE
 # Port budgets count from the built tree, so timing repair waits for the hook,
