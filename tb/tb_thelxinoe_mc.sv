@@ -1542,6 +1542,32 @@ module tb_thelxinoe_mc;
     agent_release(c, line);
   endtask
 
+  // thirty lines in the bank's cache sets, the release's set left out
+  function automatic bit [6:0] io_column(int k);
+    int column = k % 15;
+    return 7'((column < 9 ? column : column + 1) + 16 * (k / 15 % 2));
+  endfunction
+
+  // The same with I/O writes to lines that the ownership cache holds as unowned, which go
+  // straight from their entries. A new one comes well within tWR, so the hold on the release's
+  // bank must cover every I/O entry, not only the one that waited first.
+  task automatic io_busy_bank_release(int c, int sub);
+    bit [15:0] row = 16'(8192 + 1100 + 4 * c + 2 * sub);
+    bit [28:0] line = {row + 16'd1, 2'd2, 7'd9, 3'd5, 1'(sub)};
+    void'(send_rdo(c, line, 11));
+    wait_owned(c, line, 2000);
+    for (int k = 0; k < 30; k++)
+      send(c, OP_IOWR, {row, 2'd2, io_column(k), 3'd5, 1'(sub)}, 6'(40 + k % 3));
+    wait_empty(c, 2000);
+    for (int i = 0; i < 60; i++) begin
+      send(c, OP_IOWR, {row, 2'd2, io_column(i), 3'd5, 1'(sub)}, 6'(40 + i % 3));
+      if (i == 10)
+        agent_release(c, line);
+      cycles(15);
+    end
+    wait_empty(c, 2000);
+  endtask
+
   task automatic test_priority();
     mix_t reads_only = '{rd_owner: 0, shared: 0, wr: 0, iord: 0, iowr: 0};
     bit [28:0] held[CHANNELS][40];
@@ -1625,6 +1651,16 @@ module tb_thelxinoe_mc;
         join_none
     cycles(50);
     drain(6000, "releases in busy banks");
+
+    case_name("release_behind_io_hits");
+    for (int sub = 0; sub < 2; sub++)
+      fork
+        io_busy_bank_release(0, sub);
+        io_busy_bank_release(1, sub);
+        io_busy_bank_release(2, sub);
+        io_busy_bank_release(3, sub);
+      join
+    drain(3000, "releases behind I/O writes");
     release_latency_bound = 0;
 
     // reserved opcodes read
