@@ -30,7 +30,7 @@ CH_PLACE_INPUTS = $(CH_FLOORPLAN_INPUTS) \
   $(CH_HERE)/flow/scripts/scan_stitch.tcl $(CH_HERE)/flow/mc_channel/pins.tcl \
   $(CH_HERE)/flow/common/report_place.tcl
 CH_CTS_INPUTS = $(CH_PLACE_INPUTS) \
-  $(CH_HERE)/flow/common/pin_flops.tcl \
+  $(CH_HERE)/flow/common/pin_flops.tcl $(CH_HERE)/flow/common/gate_balance.tcl \
   $(CH_HERE)/flow/common/set_rc.tcl $(CH_HERE)/flow/mc_channel/cts.tcl \
   $(CH_HERE)/flow/common/check_chains.tcl $(CH_HERE)/flow/common/report_corners.tcl
 CH_ROUTE_INPUTS = $(CH_CTS_INPUTS) $(CH_HERE)/flow/mc_channel/grt.tcl \
@@ -69,7 +69,7 @@ ch-floorplan: ch-synth
 	$(CH_MAKE) floorplan
 
 ch-place: ch-floorplan
-	$(call ch_stamp,place,$(CH_PLACE_INPUTS),place cts route finish,CLOCK TREE)
+	$(call ch_stamp,place,$(CH_PLACE_INPUTS),place cts route finish,DETAILED PLACEMENT)
 	$(CH_MAKE) $(CH_RESULTS)/3_3_place_gp.odb
 	@grep -h "Elapsed time" $(CH_WORK)/logs/asap7/mc_channel/$(CH_VARIANT)/*.log
 

@@ -9,6 +9,7 @@
 # this hook moves the flop and the buffers before it to the pin's edge and
 # leaves the legalisation to detailed placement.
 #
+# PIN_FLOP_PORTS (default *): port name patterns, bus indices left out.
 # PIN_FLOP_INSET (um, default 1.5): distance of the flop from the core edge.
 # PIN_FLOP_MIN (default 1): the hook fails if it finds fewer pin flops.
 
@@ -18,6 +19,7 @@ set pf_core [$pf_block getCoreArea]
 set pf_inset [expr {round([expr {[info exists ::env(PIN_FLOP_INSET)] ? $::env(PIN_FLOP_INSET) : 1.5}] * $pf_dbu)}]
 set pf_min [expr {[info exists ::env(PIN_FLOP_MIN)] ? $::env(PIN_FLOP_MIN) : 1}]
 set pf_clock [expr {[info exists ::env(CH_CLOCK_PORT)] ? $::env(CH_CLOCK_PORT) : ""}]
+set pf_ports [expr {[info exists ::env(PIN_FLOP_PORTS)] ? $::env(PIN_FLOP_PORTS) : "*"}]
 
 proc pf_input_loads {net} {
   set loads {}
@@ -65,6 +67,8 @@ set pf_cells 0
 foreach bterm [$pf_block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} continue
   if {[$bterm getName] eq $pf_clock} continue
+  set base [regsub {\[[0-9]+\]$} [$bterm getName] ""]
+  if {![llength [lmap pattern $pf_ports {expr {[string match $pattern $base] ? 1 : [continue]}}]]} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
   set chain {}

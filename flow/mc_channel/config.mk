@@ -71,9 +71,13 @@ export PLACE_DENSITY ?= 0.65
 # while global routing of the same placement had no overflow (M3 74%)
 export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
-# Pin registers go to their pins before detailed placement; the wbf_data beats
-# alone have 256
+
+# DETAILED PLACEMENT
+# The wbf_data pin registers go to their pins. With every pin register moved
+# (1,260 flops and 1,896 buffers), global routing overflowed along the north
+# and south edges and did not converge in 30 rounds.
 export PRE_DETAIL_PLACE_TCL = $(CH_ROOT)/flow/common/pin_flops.tcl
+export PIN_FLOP_PORTS = wbf_data*
 export PIN_FLOP_MIN = 256
 
 # CLOCK TREE
@@ -83,6 +87,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CH_ROOT)/flow/mc_channel/cts.tcl
 export CH_CHECK_CHAINS = $(CH_ROOT)/flow/common/check_chains.tcl
 export CH_REPORT_CORNERS = $(CH_ROOT)/flow/common/report_corners.tcl
+# Early gated groups are delayed to the free registers' mean
+export CH_GATE_BALANCE = $(CH_ROOT)/flow/common/gate_balance.tcl
+export GATE_BALANCE_CLOCK = ch_clk
+export GATE_DELAY_CELL = BUFx4f_ASAP7_75t_L
+export GATE_DELAY_STEP_PS = 15
+export TREE_BALANCE_CORNER = slow
 # SLVT BUFx12f throughout: LVT trees of this size took about 300 ps, and the
 # partition's share of the mc_clk insertion is about 190 ps
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL

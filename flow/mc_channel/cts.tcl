@@ -5,6 +5,8 @@ set ::clock_tree_built 1
 read_sdc $::env(CH_FUNC_SDC)
 estimate_parasitics -placement
 
+source $::env(CH_GATE_BALANCE)
+
 set corner_report $::env(REPORTS_DIR)/4_cts_corners_pre_repair.rpt
 source $::env(CH_REPORT_CORNERS)
 source $::env(CH_CHECK_CHAINS)

@@ -93,6 +93,91 @@ proc ::tap_delay {tap count} {
   }
 }
 
+# GATE BALANCE
+# The tree builder balances no gated branch against the free ones, and the
+# groups behind the fine-grained gates spread over 150 ps (run
+# thelxinoe_mc_cts_1). Each group that is early is brought to the register
+# target by delay buffers ahead of its gate's clock pin. A late group keeps
+# its arrival, and its gate tap needs no delay after this.
+proc ::tap_gates {net} {
+  set gates {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]]} {
+          lappend gates $inst
+          continue
+        }
+        if {[$master isSequential] || [$master isBlock]} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set front $next
+  }
+  return $gates
+}
+
+proc ::gate_delay {gate count} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$gate getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    # By object, since generated gate names hold brackets
+    set pin [sta::find_pin [$gate getName]/CLK]
+    insert_buffer -buffer_cell $::env(TAP_DELAY_CELL) -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_delay_gate -net_name clock_delay_gate
+  }
+}
+
+set fine_gates {}
+foreach side {west east} {
+  lappend fine_gates {*}[tap_gates [[[$block findInst clock_gates_$side] findITerm Y] getNet]]
+}
+# Every group is measured before any buffer goes in, since each insertion
+# makes the next arrival re-time the whole design
+set gate_before {}
+foreach gate $fine_gates {
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set mean [tap_mean $output]
+  if {$mean ne ""} { dict set gate_before $gate $mean }
+}
+set gate_counts {}
+dict for {gate mean} $gate_before {
+  set count [expr {max(0, round(($target - $mean) / $::env(TAP_DELAY_STEP_PS)))}]
+  dict set gate_counts $gate $count
+  gate_delay $gate $count
+}
+estimate_parasitics -placement
+set gate_middle {}
+dict for {gate count} $gate_counts {
+  if {$count > 0} { dict set gate_middle $gate [tap_mean [[$gate findITerm GCLK] getNet]] }
+}
+dict for {gate mean} $gate_middle {
+  set count [dict get $gate_counts $gate]
+  set step [expr {($mean - [dict get $gate_before $gate]) / $count}]
+  if {$step < 1.0} continue
+  set more [expr {max(0, round(($target - $mean) / $step))}]
+  gate_delay $gate $more
+  dict incr gate_counts $gate $more
+}
+estimate_parasitics -placement
+set buffers [tcl::mathop::+ {*}[dict values $gate_counts]]
+set late [llength [lmap count [dict values $gate_counts] {expr {$count == 0 ? 1 : [continue]}}]]
+set spread_after [lmap gate [dict keys $gate_counts] {tap_mean [[$gate findITerm GCLK] getNet]}]
+utl::info FLW 1033 [format "Gate groups: %d gates, %d delay buffers, %d at or after the target, means %.1f to %.1f ps (were %.1f to %.1f)" \
+  [dict size $gate_counts] $buffers $late [tcl::mathfunc::min {*}$spread_after] [tcl::mathfunc::max {*}$spread_after] \
+  [tcl::mathfunc::min {*}[dict values $gate_before]] [tcl::mathfunc::max {*}[dict values $gate_before]]]
+
+# TAP DELAYS
 # Two rounds: the first with the nominal delay of a buffer, the second with
 # the delay that the first one measured
 # The SRAMs are brought SRAM_CLOCK_EARLY_PS ahead of the registers, because
