@@ -10,7 +10,7 @@
 # leaves the legalisation to detailed placement.
 #
 # PIN_FLOP_PORTS (default *): port name patterns, bus indices left out.
-# PIN_FLOP_INSET (um, default 1.5): distance of the flop from the core edge.
+# PIN_FLOP_INSET (um, default 1.5): greatest distance of a flop from the core edge.
 # PIN_FLOP_MIN (default 1): the hook fails if it finds fewer pin flops.
 
 set pf_block [ord::get_db_block]
@@ -133,8 +133,11 @@ foreach bterm [$pf_block getBTerms] {
   set edge [lindex [lsort -stride 2 -index 1 -integer $d] 0]
   set cx [expr {min(max($px, $lx), $ux)}]
   set cy [expr {min(max($py, $ly), $uy)}]
+  # Successive flops go one to four quarters of the inset deep, so that a
+  # dense run of pins gets its flops in several rows
   set cells [concat $chain [list $flop]]
-  set step [expr {$pf_inset / [llength $cells]}]
+  set depth [expr {$pf_inset * (($pf_moved % 4) + 1) / 4}]
+  set step [expr {$depth / [llength $cells]}]
   set i 0
   foreach inst $cells {
     incr i

@@ -78,6 +78,9 @@ export SKIP_REPORT_METRICS = 1
 # and south edges and did not converge in 30 rounds.
 export PRE_DETAIL_PLACE_TCL = $(CH_ROOT)/flow/common/pin_flops.tcl
 export PIN_FLOP_PORTS = wbf_data*
+# The 256 pins lie within 12.3 um of the north edge (x 22.5 to 34.8 um), so
+# the flops and their buffers spread over 10 um of rows below them
+export PIN_FLOP_INSET = 10
 export PIN_FLOP_MIN = 256
 
 # CLOCK TREE

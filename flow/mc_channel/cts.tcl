@@ -12,6 +12,10 @@ source $::env(CH_REPORT_CORNERS)
 source $::env(CH_CHECK_CHAINS)
 
 # REPAIR
+# Hold repair may use the HB delay cells, which the platform bars with the
+# other xp cells. With buffers alone it put 12,875 cells in, about five on
+# each wbf_data input, and global routing overflowed beside those pins.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,7 @@
 # scan_in[0]), and -max_iterations doesn't stop it. The bound of 2% (about 1,900
 # buffers) leaves room for the roughly 1,000 that the useful rounds took (+0.7%).
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
