@@ -16,3 +16,8 @@ mc_channel_route_1,mc_channel,4_1_cts,-0.035,-0.035,-0.002,,,14785,95406,e15e40a
 mc_channel_route_1,mc_channel,5_1_grt,-0.045,-0.045,-0.007,0,,,,e15e40a,stopped in hold repair (no database); clocks M2-M5; stock M4-M5 clocks gave 229 ps skew and -181 ps hold
 thelxinoe_mc_cts_1,thelxinoe_mc,4_1_cts,-0.134,-0.134,-0.157,,,12636,73760,uncommitted,own trunk on place 5 database with 07:13 CTS views; hold repair stopped at RSZ-0060 (17362 endpoints); gate outputs within 1.2 ps; insertion and skew missed through unbalanced gated groups; estimates
 mc_channel_cts_2,mc_channel,4_cts,-0.0976,-2.2267,-0.0027,,,,,3488114,placement of e103fe4; misses are wbf_data pin flops placed away from their pins; skew 98.8 ps at SS
+mc_channel_route_2,mc_channel,4_1_cts,-0.0984,-4.3489,-0.0070,,,,,8a8ba80,every pin register moved to its pin (1260 flops); 4801 hold buffers; skew 139.5 ps at SS
+mc_channel_route_2,mc_channel,5_1_grt,,,,18624,,,,8a8ba80,stopped at extra round 20 of 30; overflow along north and south edges
+mc_channel_route_3,mc_channel,4_1_cts,-0.0766,-2.5843,0.0016,,,,,95597aa,wbf_data pin flops only; gate balance (56 buffers); 12875 hold buffers; skew 83.9 ps at SS before repair
+mc_channel_route_3,mc_channel,5_1_grt,,,,8110,,,,95597aa,stopped at extra round 10 of 30; overflow within x 0-40 um and y 160-190 um beside the wbf_data pins
+mc_channel_route_4,mc_channel,4_1_cts,-0.0210,-0.1016,-0.0088,,,,,a3a73b2,HB delay cells for hold repair; pin flops up to 10 um deep; gate balance 35 buffers
