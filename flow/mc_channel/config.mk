@@ -50,6 +50,8 @@ export IO_PLACER_V = M5
 export CH_CLOCK_PORT = ch_clk
 # About 730 pins share each of the north and south edges. They go one track
 # apart, and by annealing, since the default placer left a 29-bit bus unplaced.
+# At two or three tracks the placer found no room for every bus in one piece
+# (PPL-0115), so pins.tcl spreads the one dense bus, wbf_data, by itself.
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks -annealing
 
 # SCAN
@@ -65,6 +67,9 @@ export SCAN_FLOP_MAP = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CH_ROOT)/flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(CH_ROOT)/flow/mc_channel/pins.tcl
+# wbf_data pins, three M5 tracks apart from this x (um)
+export WBF_PIN_START = 10.2
+export WBF_PIN_STEP_TRACKS = 3
 export POST_GLOBAL_PLACE_TCL = $(CH_ROOT)/flow/common/report_place.tcl
 export PLACE_DENSITY ?= 0.65
 # The placer's congestion estimate stayed at 1.08 through 17 inflation rounds,
@@ -78,8 +83,7 @@ export SKIP_REPORT_METRICS = 1
 # and south edges and did not converge in 30 rounds.
 export PRE_DETAIL_PLACE_TCL = $(CH_ROOT)/flow/common/pin_flops.tcl
 export PIN_FLOP_PORTS = wbf_data*
-# The 256 pins lie within 12.3 um of the north edge (x 22.5 to 34.8 um), so
-# the flops and their buffers spread over 10 um of rows below them
+# The flops and their buffers spread over 10 um of rows below their pins
 export PIN_FLOP_INSET = 10
 export PIN_FLOP_MIN = 256
 

@@ -7,6 +7,7 @@ foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} continue
   set name [$term getName]
   if {$name eq $::env(CH_CLOCK_PORT)} continue
+  if {[string match {wbf_data\[*} $name]} continue
   if {[string match dfi_* $name]} {
     lappend south $name
   } elseif {[regexp {^(req|own|wbf|ret|oev|cfg|pm|scan)_} $name] || $name eq "ch_rst_n"} {
@@ -31,10 +32,27 @@ foreach base [dict keys $buses] {
   set_io_pin_constraint -group -order -pin_names $bits
 }
 
-# CLOCK
-# East edge at mid-height, toward the gate channel of an R0 copy
+# WRITE DATA PINS
+# The 256 wbf_data pins went one track apart into 12.3 um of the north edge,
+# and global routing overflowed below them and their pin registers. They are
+# placed here three tracks apart, in bit order, ahead of the other pins.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+set layer [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]
+set grid [$block findTrackGrid $layer]
+set tracks [$grid getGridX]
+set start [expr {round($::env(WBF_PIN_START) * $dbu)}]
+set first [lsearch -bisect -integer $tracks $start]
+set width [expr {[$layer getWidth] / double($dbu)}]
+for {set bit 0} {$bit < 256} {incr bit} {
+  set x [lindex $tracks [expr {$first + 1 + $bit * $::env(WBF_PIN_STEP_TRACKS)}]]
+  place_pin -pin_name wbf_data\[$bit\] -layer $::env(IO_PLACER_V) \
+    -location [list [expr {double($x) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+    -pin_size [list $width 0.084] -force_to_die_boundary
+}
+
+# CLOCK
+# East edge at mid-height, toward the gate channel of an R0 copy
 place_pin -pin_name $::env(CH_CLOCK_PORT) -layer $::env(IO_PLACER_H) \
   -location [list [expr {double([$die xMax]) / $dbu}] [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]] \
   -pin_size {0.024 0.096} -force_to_die_boundary
