@@ -21,3 +21,4 @@ mc_channel_route_2,mc_channel,5_1_grt,,,,18624,,,,8a8ba80,stopped at extra round
 mc_channel_route_3,mc_channel,4_1_cts,-0.0766,-2.5843,0.0016,,,,,95597aa,wbf_data pin flops only; gate balance (56 buffers); 12875 hold buffers; skew 83.9 ps at SS before repair
 mc_channel_route_3,mc_channel,5_1_grt,,,,8110,,,,95597aa,stopped at extra round 10 of 30; overflow within x 0-40 um and y 160-190 um beside the wbf_data pins
 mc_channel_route_4,mc_channel,4_1_cts,-0.0210,-0.1016,-0.0088,,,,,a3a73b2,HB delay cells for hold repair; pin flops up to 10 um deep; gate balance 35 buffers
+mc_channel_route_4,mc_channel,5_1_grt,,,,2151,,,,a3a73b2,stopped at extra round 15 of 30; overflow below the wbf_data pins (12.3 um of edge)
