@@ -218,7 +218,24 @@ source $::env(TOP_SRAM_CLOCK_TCL)
 # REPAIR
 read_sdc $::env(TOP_FUNC_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+set report $::env(REPORTS_DIR)/4_cts_pre_repair.rpt
+sta::redirect_file_begin $report
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+foreach corner $::env(CORNERS) {
+  report_checks -scenes $corner -path_delay min -format summary -group_path_count 40 -endpoint_path_count 1
+  report_checks -scenes $corner -path_delay min -fields {slew cap fanout} -digits 1
+}
+sta::redirect_file_end
+
+# Hold repair may use the HB delay cells, as in the partition. The first tree
+# (thelxinoe_mc_cts_1) ran out of buffers with 17,362 hold misses, so the
+# repair is bounded, and what it leaves stands in the corner report.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing_helper -setup
+if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
+  utl::warn FLW 1036 "Hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
