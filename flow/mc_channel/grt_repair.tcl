@@ -19,6 +19,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Legalising the hold cells left one net at 49 fF and 252 ps of slew, and
+# -241 ps of setup at SS, after setup repair had reached +2.3 ps (route run 5).
+# One more round of design and setup repair follows the last legalisation.
+estimate_parasitics -global_routing
+repair_design_helper
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 # CHECKS
 estimate_parasitics -global_routing
 set corner_report $::env(REPORTS_DIR)/5_1_grt_corners.rpt
