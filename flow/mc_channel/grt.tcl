@@ -4,3 +4,27 @@
 # their length, and skew at the fast corner rose from 66 ps after the tree to
 # 229 ps. With M2 to M5 it was 111 ps.
 set_routing_layers -clock M2-M5
+
+# CLOCK PIN
+# The top's router found no access point on ch_clk of the two R0 copies
+# (DRT-0073). The pin from io placement is 0.024 um long on M4, across the
+# layer's direction, so it is redrawn here 0.192 um long along M4, on the same
+# track and at the same edge, before anything is routed to it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin [lindex [[$block findBTerm $::env(CH_CLOCK_PORT)] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set die [$block getDieArea]
+set y [expr {([$box yMin] + [$box yMax]) / 2}]
+set half [expr {[$layer getWidth] / 2}]
+set length [expr {round(0.192 * $dbu)}]
+if {[$box xMax] == [$die xMax]} {
+  set x0 [expr {[$die xMax] - $length}]
+} else {
+  set x0 [$die xMin]
+}
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer $x0 [expr {$y - $half}] [expr {$x0 + $length}] [expr {$y + $half}]
+utl::info FLW 1042 [format "Clock pin %s redrawn on %s, %.3f to %.3f um at y %.3f um" $::env(CH_CLOCK_PORT) \
+  [$layer getName] [expr {double($x0) / $dbu}] [expr {double($x0 + $length) / $dbu}] [expr {double($y) / $dbu}]]
