@@ -1,5 +1,7 @@
 include = "signoff/mc_channel.limits.toml"
 design = "designs/mc_channel.json"
+# About 100,000 cells a partition and 122,000 placed instances at the top
+patience = 4
 
 [files]
 synth = "build/flow_ch/results/asap7/mc_channel/base/1_2_yosys.v"

@@ -1,6 +1,8 @@
 # The bumps' feed points are written by scripts/bump_sources.tcl into their own file
 include = ["signoff/thelxinoe_mc.limits.toml", "signoff/thelxinoe_mc.bumps.toml"]
 design = "design.json"
+# About 100,000 cells a partition and 122,000 placed instances at the top
+patience = 4
 
 [files]
 synth = "build/flow_top/results/asap7/thelxinoe_mc/base/1_2_yosys.v"
