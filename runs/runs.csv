@@ -22,3 +22,7 @@ mc_channel_route_3,mc_channel,4_1_cts,-0.0766,-2.5843,0.0016,,,,,95597aa,wbf_dat
 mc_channel_route_3,mc_channel,5_1_grt,,,,8110,,,,95597aa,stopped at extra round 10 of 30; overflow within x 0-40 um and y 160-190 um beside the wbf_data pins
 mc_channel_route_4,mc_channel,4_1_cts,-0.0210,-0.1016,-0.0088,,,,,a3a73b2,HB delay cells for hold repair; pin flops up to 10 um deep; gate balance 35 buffers
 mc_channel_route_4,mc_channel,5_1_grt,,,,2151,,,,a3a73b2,stopped at extra round 15 of 30; overflow below the wbf_data pins (12.3 um of edge)
+mc_channel_route_5,mc_channel,4_1_cts,-0.0028,-0.0028,-0.0085,,,,,28c2ce5,wbf_data pins 3 tracks apart (10.2-47.0 um); gate balance 79 buffers
+mc_channel_route_5,mc_channel,5_1_grt,-0.0117,-0.0274,-0.0135,0,,,,dc758dc,no overflow (M3 72%); extra design and setup repair after the last legalisation; ch_clk pin redrawn along M4
+thelxinoe_mc_cts_2,thelxinoe_mc,4_1_cts,-0.0139,-0.0435,-0.0176,,,,,ec8039d,views of partition route 5 tree; 747 gate delay buffers; HB hold repair bounded at 10%
+thelxinoe_mc_route_1,thelxinoe_mc,4_1_cts,0.0057,0.0,-0.0009,,,,,dc758dc,views of partition route 5 global route (ch_clk along M4); 740 gate delay buffers; SRAM lead 25.5-28.6 ps on u_wbuf0 and u_wbuf3
