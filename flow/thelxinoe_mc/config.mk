@@ -124,8 +124,10 @@ export TNS_END_PERCENT = 100
 
 # GLOBAL ROUTE
 # Clock nets without register pins, which are the trunk and the upper levels
-# of the trees, route on M6 and M7
+# of the trees, route on M6 and M7. The floorplan stores this; the global
+# route hook widens it.
 export MIN_CLK_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/thelxinoe_mc/grt.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/thelxinoe_mc/layer_rc.tcl
