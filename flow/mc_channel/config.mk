@@ -114,6 +114,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(CH_ROOT)/flow/mc_channel/grt_repair.tcl
 
 # DETAILED ROUTE
+# This pass stops the router early. In route run 5 its first round took 47
+# minutes on 8 threads and left 60,835 violations, and the second had done 10%
+# after 11 minutes. What is left stands in the route report.
+export DETAILED_ROUTE_END_ITERATION = 1
 export PRE_DETAIL_ROUTE_TCL = $(CH_ROOT)/flow/common/decap.tcl
 export DECAP_TARGET_PF = 10
 

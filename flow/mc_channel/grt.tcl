@@ -28,3 +28,12 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer $x0 [expr {$y - $half}] [expr {$x0 + $length}] [expr {$y + $half}]
 utl::info FLW 1042 [format "Clock pin %s redrawn on %s, %.3f to %.3f um at y %.3f um" $::env(CH_CLOCK_PORT) \
   [$layer getName] [expr {double($x0) / $dbu}] [expr {double($x0 + $length) / $dbu}] [expr {double($y) / $dbu}]]
+
+# LAYER ADJUSTMENTS
+# Route run 5 left M3 at 72% and M4 at 32% of their global-route capacity, and
+# detailed routing then met 60,835 violations in its first pass, most of them
+# on M2 and M3. Less capacity on M2 and M3 moves global routes up to M4 and M5.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.25
