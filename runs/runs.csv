@@ -26,3 +26,5 @@ mc_channel_route_5,mc_channel,4_1_cts,-0.0028,-0.0028,-0.0085,,,,,28c2ce5,wbf_da
 mc_channel_route_5,mc_channel,5_1_grt,-0.0117,-0.0274,-0.0135,0,,,,dc758dc,no overflow (M3 72%); extra design and setup repair after the last legalisation; ch_clk pin redrawn along M4
 thelxinoe_mc_cts_2,thelxinoe_mc,4_1_cts,-0.0139,-0.0435,-0.0176,,,,,ec8039d,views of partition route 5 tree; 747 gate delay buffers; HB hold repair bounded at 10%
 thelxinoe_mc_route_1,thelxinoe_mc,4_1_cts,0.0057,0.0,-0.0009,,,,,dc758dc,views of partition route 5 global route (ch_clk along M4); 740 gate delay buffers; SRAM lead 25.5-28.6 ps on u_wbuf0 and u_wbuf3
+mc_channel_route_5,mc_channel,5_2_route,,,,,60835,,,dc758dc,first router round only (47 min on 8 threads; 30.6 GB); stopped; most violations on M2 and M3
+mc_channel_route_6,mc_channel,5_1_grt,,,,412,,,,516b9c3,layer adjustments M2 0.45 M3 0.40; overflow not removed in 30 rounds; stopped in the second set of rounds

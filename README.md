@@ -10,7 +10,7 @@ The picture is the top after global placement in run thelxinoe_mc_route_1, as th
 
 ## Status
 
-**Not signed off.** Both levels are at full size and through global routing: the partition in run mc_channel_route_5 and the top in run thelxinoe_mc_route_1. Neither level has a routed database, GDS or a whole `signoff run` yet. Detailed routing of the partition left 60,835 violations after its first round, and its next pass (global-route layer adjustments, the router stopped early) and the top's detailed routing were running when these figures were written.
+**Not signed off.** Both levels are at full size and through global routing: the partition in run mc_channel_route_5 and the top in run thelxinoe_mc_route_1. Neither level has a routed database, GDS or a whole `signoff run` yet. Detailed routing of the partition left 60,835 violations after its first round. Its next pass (run mc_channel_route_6, with global-route layer adjustments and the router stopped early) had not finished global routing when these figures were written. The top's detailed routing waits for the partition, since the partition's router alone peaked at 30.6 GB, and the top's GDS needs the partition's.
 Figures below come from commit 516b9c3 unless a row names another. The RTL has not changed since e103fe4, and no run of this pass has called for a change; the freeze is declared once both levels have a whole sign-off run.
 
 | Target | Limit | Measured | Source |
