@@ -59,7 +59,7 @@ define ch_stamp
 	fi
 endef
 
-.PHONY: ch-synth ch-floorplan ch-place ch-cts ch-route ch-final ch-clean
+.PHONY: ch-synth ch-floorplan ch-place ch-cts ch-grt ch-route ch-final ch-clean
 ch-synth:
 	$(call ch_stamp,synth,$(CH_SYNTH_INPUTS),synth floorplan place cts route finish,FLOORPLAN)
 	$(CH_MAKE) synth
@@ -78,6 +78,11 @@ ch-cts: ch-place
 	$(CH_MAKE) cts
 	@grep -h "^Corner\|^Flavor\|FLW-095" $(CH_WORK)/reports/asap7/mc_channel/$(CH_VARIANT)/4_cts_corners.rpt \
 	  $(CH_WORK)/logs/asap7/mc_channel/$(CH_VARIANT)/4_1_cts.log
+
+# Global routing alone, to judge a change before detailed routing
+ch-grt: ch-cts
+	$(call ch_stamp,route,$(CH_ROUTE_INPUTS),route finish,FINAL)
+	$(CH_MAKE) grt
 
 ch-route: ch-cts
 	$(call ch_stamp,route,$(CH_ROUTE_INPUTS),route finish,FINAL)

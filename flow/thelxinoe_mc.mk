@@ -30,26 +30,43 @@ TOP_VIEW_INPUTS = $(TOP_CH_ODB) $(TOP_HERE)/flow/thelxinoe_mc/partition_views.tc
   $(TOP_HERE)/flow/thelxinoe_mc/mc_channel_views.sdc
 
 define top_view
-	@test -n "$(TOP_CH_ODB)" || { echo "thelxinoe_mc: no partition database in $(TOP_CH_RESULTS)"; exit 1; }
-	VIEW_CORNER=$(1) PARTITION_ODB=$(TOP_CH_ODB) TOP_VIEWS=$(TOP_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+{ VIEW_CORNER=$(1) PARTITION_ODB=$(TOP_CH_ODB) TOP_VIEWS=$(TOP_VIEWS) FLOW_HOME=$(FLOW_HOME) \
 	PARTITION_VIEW_SDC=$(TOP_HERE)/flow/thelxinoe_mc/mc_channel_views.sdc \
 	VIEW_LIBS="$$($(TOP_CH_PRINT) print-$(2) | sed -n 's/^$(2): //p')" \
 	openroad -no_init -no_splash -exit -threads $(TOP_CORES) \
-	  $(TOP_HERE)/flow/thelxinoe_mc/partition_views.tcl > $(TOP_VIEWS)/mc_channel_$(1).log 2>&1
+	  $(TOP_HERE)/flow/thelxinoe_mc/partition_views.tcl > $(TOP_VIEWS)/mc_channel_$(1).log 2>&1 \
+	  || { echo "thelxinoe_mc: $(1) view failed, see $(TOP_VIEWS)/mc_channel_$(1).log"; exit 1; }; }
 endef
 
-$(TOP_VIEWS)/mc_channel_slow.lib $(TOP_VIEWS)/mc_channel.lef &: $(TOP_VIEW_INPUTS)
-	@mkdir -p $(TOP_VIEWS)
-	$(call top_view,slow,WC_NLDM_LIB_FILES)
-
-$(TOP_VIEWS)/mc_channel_fast.lib: $(TOP_VIEW_INPUTS)
-	@mkdir -p $(TOP_VIEWS)
-	$(call top_view,fast,BC_NLDM_LIB_FILES)
-
-# Sign-off times power and the IR drop at the typical corner
-$(TOP_VIEWS)/mc_channel_typical.lib: $(TOP_VIEW_INPUTS)
-	@mkdir -p $(TOP_VIEWS)
-	$(call top_view,typical,TC_NLDM_LIB_FILES)
+# The views are written again when the content of their inputs changes, and
+# are then dated to a fixed day: ORFS judges its stages by file dates and would
+# otherwise restart the top at synthesis, although synthesis reads only the
+# partition's interface. The content stamps below decide which stages restart
+# (the LEF from the floorplan on, the timing views from the clock tree on).
+# TOP_CH_ODB= (empty) keeps the views that exist.
+TOP_VIEW_DATE = 2000-01-01 00:00:00
+TOP_VIEW_STAMP = $(TOP_WORK)/stamps/views
+.PHONY: top-views-write
+top-views-write:
+	@mkdir -p $(TOP_VIEWS) $(TOP_WORK)/stamps
+	@if [ -z "$(TOP_CH_ODB)" ]; then \
+	  for f in $(TOP_VIEW_FILES); do test -s $$f || { echo "thelxinoe_mc: no partition database and no view $$f"; exit 1; }; done; \
+	  echo "thelxinoe_mc: keeping the partition views in $(TOP_VIEWS)"; \
+	else \
+	  hash=$$(cat $(TOP_VIEW_INPUTS) $(wildcard $(basename $(TOP_CH_ODB)).spef) | sha256sum | cut -d' ' -f1); \
+	  missing=0; for f in $(TOP_VIEW_FILES); do test -s $$f || missing=1; done; \
+	  if [ $$missing = 0 ] && [ "$$hash" = "$$(cat $(TOP_VIEW_STAMP) 2>/dev/null)" ]; then \
+	    echo "thelxinoe_mc: partition views up to date"; \
+	  else \
+	    rm -f $(TOP_VIEW_STAMP); \
+	    $(call top_view,slow,WC_NLDM_LIB_FILES) && \
+	    $(call top_view,fast,BC_NLDM_LIB_FILES) && \
+	    $(call top_view,typical,TC_NLDM_LIB_FILES) && \
+	    touch -d "$(TOP_VIEW_DATE)" $(TOP_VIEW_FILES) && \
+	    echo $$hash > $(TOP_VIEW_STAMP) && \
+	    echo "thelxinoe_mc: partition views written from $(TOP_CH_ODB)"; \
+	  fi; \
+	fi
 
 TOP_VIEW_FILES = $(TOP_VIEWS)/mc_channel.lef \
   $(addprefix $(TOP_VIEWS)/mc_channel_,slow.lib fast.lib typical.lib)
@@ -91,8 +108,8 @@ define top_stamp
 	fi
 endef
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-clock top-bumps top-clean
-top-views: $(TOP_VIEW_FILES)
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clock top-bumps top-clean
+top-views: top-views-write
 
 top-synth: top-views
 	$(call top_stamp,synth,$(TOP_SYNTH_INPUTS),synth floorplan place cts route finish,FLOORPLAN)
@@ -111,6 +128,11 @@ top-cts: top-place
 	$(call top_stamp,cts,$(TOP_CTS_INPUTS),cts route finish,GLOBAL ROUTE)
 	$(TOP_MAKE) cts
 	@grep -h "FLW-10[0-3][0-9]" $(TOP_LOGS)/4_1_cts.log
+
+# Global routing alone, to judge a change before detailed routing
+top-grt: top-cts
+	$(call top_stamp,route,$(TOP_ROUTE_INPUTS),route finish,FINAL REPORT)
+	$(TOP_MAKE) grt
 
 top-route: top-cts
 	$(call top_stamp,route,$(TOP_ROUTE_INPUTS),route finish,FINAL REPORT)
