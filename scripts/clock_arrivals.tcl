@@ -41,11 +41,20 @@ foreach index [expr {$level eq "top" ? {0 1 2 3} : {}}] {
 }
 
 # HCLK TREE
-# Its registers are kept apart from the mc_clk tree's, in both modes
+# Its registers are kept apart from the mc_clk tree's, in both modes. The
+# search starts at the port, because the tree builder clones the root's clock
+# mux together with a clock gate behind it (clone_1__ on thelxinoe_mc_route_1),
+# and the clone's branch does not hang from hclk_root.
 set hclk_registers {}
 set front {}
-set root [$block findNet hclk_root]
-if {$root ne "NULL"} { lappend front $root }
+if {$level eq "top"} {
+  set port [$block findBTerm hclk]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    puts "hclk port or net not found"
+    exit 1
+  }
+  lappend front [$port getNet]
+}
 while {[llength $front]} {
   set next {}
   foreach net $front {
