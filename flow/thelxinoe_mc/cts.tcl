@@ -215,6 +215,14 @@ foreach tap $taps {
 # SRAM CLOCK PINS
 source $::env(TOP_SRAM_CLOCK_TCL)
 
+# TEST-MODE NET
+# scan_mode is a constant in both modes, so repair_design leaves its nets
+# alone. After the tree its fanout to the clock muxes and to the test enables
+# of the clock gates had up to 4.0 ns of slew (thelxinoe_mc_route_2), so its
+# case analysis is lifted for one round of design repair.
+unset_case_analysis [get_ports scan_mode]
+repair_design_helper
+
 # REPAIR
 read_sdc $::env(TOP_FUNC_SDC)
 estimate_parasitics -placement
