@@ -112,6 +112,8 @@ export TNS_END_PERCENT = 100
 export PRE_GLOBAL_ROUTE_TCL = $(CH_ROOT)/flow/mc_channel/grt.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(CH_ROOT)/flow/mc_channel/grt_repair.tcl
+export HOLD_DELAY_CELL = HB1xp67_ASAP7_75t_L
+export HOLD_DELAY_SETUP_PS = 40
 
 # DETAILED ROUTE
 # This pass stops the router early. In route run 5 its first round took 47

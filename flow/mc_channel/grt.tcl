@@ -30,10 +30,13 @@ utl::info FLW 1042 [format "Clock pin %s redrawn on %s, %.3f to %.3f um at y %.3
   [$layer getName] [expr {double($x0) / $dbu}] [expr {double($x0 + $length) / $dbu}] [expr {double($y) / $dbu}]]
 
 # LAYER ADJUSTMENTS
-# Route run 5 left M3 at 72% and M4 at 32% of their global-route capacity, and
-# detailed routing then met 60,835 violations in its first pass, most of them
-# on M2 and M3. Less capacity on M2 and M3 moves global routes up to M4 and M5.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.25
+# Route run 5 (0.25 on every layer, the platform's value) left M3 at 72% and
+# M4 at 32% of their global-route capacity, and detailed routing then met
+# 60,835 violations in its first pass, most of them on M2 and M3. Route run 6
+# held back 0.45 on M2 and 0.40 on M3 and did not remove the overflow in 30
+# rounds. This setting holds back less on M2 and M3 and gives M4 and M5, which
+# route run 5 left mostly free, more of their capacity.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15

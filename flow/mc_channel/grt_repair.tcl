@@ -29,6 +29,42 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# HOLD BY DELAY CELLS
+# repair_timing -hold added no buffer in 900 rounds to the wbf_data pin
+# registers at the late end of the tree (RSZ-0064; wbf_data[22] stayed at
+# -31.1 ps at FF in route run 7). Each endpoint still short of hold, and with
+# setup slack to spare, gets one delay cell in front of it, for up to three
+# rounds.
+set hold_cell [lindex [get_lib_cells $::env(HOLD_DELAY_CELL)] 0]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path_end endpoint]]
+  }
+
+  # A pin's setup slack updates timing, which frees the path ends above
+  set loads {}
+  foreach name $ends {
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup > $::env(HOLD_DELAY_SETUP_PS)} { lappend loads $pin }
+  }
+  utl::info FLW 1043 "Hold round $round: delay cells ahead of [llength $loads] endpoints"
+  if {![llength $loads]} break
+  # Without names insert_buffer crashes (signal 11 in makeNewInstName)
+  set index 0
+  foreach pin $loads {
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+      -buffer_name hold_delay_${round}_$index -net_name hold_delay_net_${round}_$index
+    incr index
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
+
 # CHECKS
 estimate_parasitics -global_routing
 set corner_report $::env(REPORTS_DIR)/5_1_grt_corners.rpt
