@@ -131,3 +131,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/thelxinoe_mc/grt.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/thelxinoe_mc/layer_rc.tcl
+
+# GDS
+# The partition's layout is merged into the top's. The SRAMs stay abstracts
+# (GDS_ALLOW_EMPTY = fakeram.* in the platform).
+export ADDITIONAL_GDS = $(TOP_ROOT)/build/flow_ch/results/asap7/mc_channel/base/6_final.gds
