@@ -115,7 +115,8 @@ export TAP_DELAY_STEP_PS = 15
 export TREE_BALANCE_CORNER = slow
 export SRAM_CLOCK_EARLY_MIN = 40
 export SRAM_CLOCK_EARLY_MAX = 60
-export SRAM_CLOCK_EARLY_PS = 50
+export SRAM_CLOCK_EARLY_PS = 70
+export SRAM_CLOCK_TRIM_PS = 50
 export SRAM_CLOCK_DRIVER_CELL = BUFx8_ASAP7_75t_L
 # A partition's hold reads 4 to 6 ps worse in flat timing
 export HOLD_SLACK_MARGIN = 6

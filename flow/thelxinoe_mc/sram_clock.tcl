@@ -75,9 +75,14 @@ proc ::sram_input_registers {inst} {
 }
 
 # EARLINESS
-# The SRAM tap was balanced in the hook. Each SRAM against the registers that
-# drive its inputs.
-foreach {name original} $::sram_clock_pins {
+# The SRAM taps were balanced in the hook, to SRAM_CLOCK_EARLY_PS ahead of the
+# register target. Each SRAM is measured against the registers that drive its
+# inputs, and one that leads by more than the window gets delay buffers ahead
+# of its own driver. The taps aim above the window's middle, because the
+# input registers of the outer write buffers arrive about 20 ps before the
+# others (thelxinoe_mc_route_2), and only delay can be added here.
+proc ::sram_early {name} {
+  set block [ord::get_db_block]
   set arrivals {}
   foreach register [sram_input_registers [$block findInst $name]] {
     set arrival [tree_arrival [$register getName]/CLK]
@@ -86,8 +91,37 @@ foreach {name original} $::sram_clock_pins {
   if {![llength $arrivals]} {
     utl::error FLW 1022 "No clocked register drives SRAM $name"
   }
-  set early [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [tree_arrival $name/clk]}]
-  utl::info FLW 1024 [format "SRAM %s: clock %.1f ps ahead of %d input registers" $name $early [llength $arrivals]]
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [tree_arrival $name/clk]}] \
+    [llength $arrivals]]
+}
+
+# A delay buffer ahead of a driver gave less than the taps' step, so the trim
+# measures again, for up to three rounds
+set trimmed 0
+for {set round 0} {$round < 3} {incr round} {
+  set added 0
+  foreach {name original} $::sram_clock_pins {
+    lassign [sram_early $name] early -
+    if {$early <= $::env(SRAM_CLOCK_EARLY_MAX)} continue
+    set count [expr {max(1, round(($early - $::env(SRAM_CLOCK_TRIM_PS)) / $::env(TAP_DELAY_STEP_PS)))}]
+    set driver [$block findInst sram_clock_driver_[regsub -all {\.} $name _]]
+    lassign [$driver getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $::env(TAP_DELAY_CELL) -load_pins [list [$driver getName]/A] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay
+    }
+    incr added $count
+  }
+  if {!$added} break
+  incr trimmed $added
+  estimate_parasitics -placement
+}
+utl::info FLW 1026 "SRAM clock trim: $trimmed delay buffers"
+
+foreach {name original} $::sram_clock_pins {
+  lassign [sram_early $name] early registers
+  utl::info FLW 1024 [format "SRAM %s: clock %.1f ps ahead of %d input registers" $name $early $registers]
   if {$early < $::env(SRAM_CLOCK_EARLY_MIN) || $early > $::env(SRAM_CLOCK_EARLY_MAX)} {
     utl::warn FLW 1025 [format "SRAM %s is %.1f ps ahead, outside %s to %s ps" \
       $name $early $::env(SRAM_CLOCK_EARLY_MIN) $::env(SRAM_CLOCK_EARLY_MAX)]
