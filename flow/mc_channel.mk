@@ -36,7 +36,8 @@ CH_CTS_INPUTS = $(CH_PLACE_INPUTS) \
 CH_ROUTE_INPUTS = $(CH_CTS_INPUTS) $(CH_HERE)/flow/mc_channel/grt.tcl \
   $(CH_HERE)/flow/mc_channel/grt_repair.tcl \
   $(CH_HERE)/flow/common/decap.tcl
-CH_FINAL_INPUTS = $(CH_ROUTE_INPUTS) $(CH_HERE)/flow/mc_channel/final.tcl
+CH_FINAL_INPUTS = $(CH_ROUTE_INPUTS) $(CH_HERE)/flow/mc_channel/final.tcl \
+  $(CH_HERE)/flow/common/unique_names.tcl
 
 # Content stamps
 # ORFS redoes a stage by file dates and doesn't see the hook scripts. A stage

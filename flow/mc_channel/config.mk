@@ -124,4 +124,5 @@ export PRE_DETAIL_ROUTE_TCL = $(CH_ROOT)/flow/common/decap.tcl
 export DECAP_TARGET_PF = 10
 
 # FINAL
+export PRE_FINAL_REPORT_TCL = $(CH_ROOT)/flow/common/unique_names.tcl
 export POST_FINAL_REPORT_TCL = $(CH_ROOT)/flow/mc_channel/final.tcl

@@ -131,7 +131,8 @@ export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/thelxinoe_mc/grt.tcl
 
 # FINAL REPORT
-export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/thelxinoe_mc/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/thelxinoe_mc/final.tcl
+export UNIQUE_NAMES_TCL = $(TOP_ROOT)/flow/common/unique_names.tcl
 
 # GDS
 # The partition's layout is merged into the top's. The SRAMs stay abstracts
