@@ -86,7 +86,7 @@ proc ::gb_delay {gate count} {
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $::env(GATE_DELAY_CELL) -load_pins [list $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clock_delay_gate -net_name clock_delay_gate
+      -buffer_name clock_delay_gate -net_name clock_delay_gate_net
   }
 }
 

@@ -89,7 +89,7 @@ proc ::tap_delay {tap count} {
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $::env(TAP_DELAY_CELL) -load_pins [list [$driver getName]/A] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clock_delay_$tap -net_name clock_delay_$tap
+      -buffer_name clock_delay_$tap -net_name clock_delay_${tap}_net
   }
 }
 
@@ -133,7 +133,7 @@ proc ::gate_delay {gate count} {
     set pin [sta::find_pin [$gate getName]/CLK]
     insert_buffer -buffer_cell $::env(TAP_DELAY_CELL) -load_pins [list $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clock_delay_gate -net_name clock_delay_gate
+      -buffer_name clock_delay_gate -net_name clock_delay_gate_net
   }
 }
 

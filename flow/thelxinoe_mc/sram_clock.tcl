@@ -109,7 +109,7 @@ for {set round 0} {$round < 3} {incr round} {
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell $::env(TAP_DELAY_CELL) -load_pins [list [$driver getName]/A] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name sram_clock_delay -net_name sram_clock_delay
+        -buffer_name sram_clock_delay -net_name sram_clock_delay_net
     }
     incr added $count
   }
