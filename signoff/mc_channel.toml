@@ -18,6 +18,12 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["dfi_rddata_w0[73]", "dfi_rddata_w0[74]", "dfi_rddata_w0[75]", "dfi_rddata_w0[76]", "dfi_rddata_w0[77]", "dfi_rddata_w0[78]", "dfi_rddata_w0[79]", "dfi_rddata_w0[153]", "dfi_rddata_w0[154]", "dfi_rddata_w0[155]", "dfi_rddata_w0[156]", "dfi_rddata_w0[157]", "dfi_rddata_w0[158]", "dfi_rddata_w0[159]", "dfi_rddata_w1[73]", "dfi_rddata_w1[74]", "dfi_rddata_w1[75]", "dfi_rddata_w1[76]", "dfi_rddata_w1[77]", "dfi_rddata_w1[78]", "dfi_rddata_w1[79]", "dfi_rddata_w1[153]", "dfi_rddata_w1[154]", "dfi_rddata_w1[155]", "dfi_rddata_w1[156]", "dfi_rddata_w1[157]", "dfi_rddata_w1[158]", "dfi_rddata_w1[159]"]
+reason = "spare lanes 39:33 of each odd beat of both subchannels, which are written as zero and ignored on reads (Interface, DRAM data layout)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mc_channel.func.sdc"]
