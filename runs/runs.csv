@@ -28,3 +28,6 @@ thelxinoe_mc_cts_2,thelxinoe_mc,4_1_cts,-0.0139,-0.0435,-0.0176,,,,,ec8039d,view
 thelxinoe_mc_route_1,thelxinoe_mc,4_1_cts,0.0057,0.0,-0.0009,,,,,dc758dc,views of partition route 5 global route (ch_clk along M4); 740 gate delay buffers; SRAM lead 25.5-28.6 ps on u_wbuf0 and u_wbuf3
 mc_channel_route_5,mc_channel,5_2_route,,,,,60835,,,dc758dc,first router round only (47 min on 8 threads; 30.6 GB); stopped; most violations on M2 and M3
 mc_channel_route_6,mc_channel,5_1_grt,,,,412,,,,516b9c3,layer adjustments M2 0.45 M3 0.40; overflow not removed in 30 rounds; stopped in the second set of rounds
+mc_channel_route_7,mc_channel,5_1_grt,-0.0265,-0.0367,-0.0037,0,,,,2ff4fbd,layer adjustments M2 0.35 M3 0.30 M4/M5 0.15; no overflow after 10 extra rounds; 61 HB hold cells by the new loop
+mc_channel_route_7,mc_channel,6_final,-0.0991,-4.0909,-0.0022,,15098,14948,,1681a2b,two router passes (95 min; 32.7 GB); flow's own extraction; 68 nets renamed apart from instances
+thelxinoe_mc_route_2,thelxinoe_mc,5_1_grt,0.0065,0.0,0.0060,0,,,,3342b4c,scan_mode nets repaired after the tree (81 buffers in 22 nets); views of partition route 5 global route
