@@ -64,3 +64,24 @@ The first pass left 32,044 violations (34 minutes) and the second 3,437 (39 minu
    eolKeepOut           0    900      0    204      0    154      0     12      0      0      0      0
 
 The final stage ran on commit 1681a2b, with the net-name hook and the partition's GDS merged into the top's.
+
+Clock report on the final databases
+-----------------------------------
+
+``make top-clock`` on commit 84989a8 read both final databases with the flow's SPEF (this run's top, route run 7's partition), one mode and corner a session.
+
+.. code-block:: text
+
+   func at slow
+     top registers   18866, arrival 467.2 to 554.9 ps, mean 507.5, own skew 87.7
+     partition tree  19105 registers, 292.4 to 344.0 ps behind ch_clk, skew 51.6
+     gate output spread 0.7 ps
+     insertion 554.9 ps, skew across the hierarchy 87.7 ps
+   func at fast
+     insertion 379.1 ps, skew across the hierarchy 66.4 ps
+   CLOCK REPORT FAIL
+
+Insertion, both skews, the gate outputs and every gate-enable slack (setup +495.5 ps, hold +237.1 ps at worst) meet their limits.
+The one miss is the SRAMs' lead: 83.3 to 130.8 ps at SS, where the tree stage's estimate had given 25.5 to 59.7 ps.
+With extracted wires the trunk arrives about 60 ps sooner at the gates (gate inputs 165 ps against 224 ps estimated), and the SRAM taps, which hang from the trunk through short feeds, gain more than the register trees do.
+The trim that the tree stage now applies aims by the estimate, so it will need the extracted offset, or a trim on the routed database.

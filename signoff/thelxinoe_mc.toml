@@ -73,3 +73,10 @@ scheme = "other"
 from = ["mc_rst_n", "hresetn"]
 modes = ["shift"]
 reason = "outside resets, held inactive by the tester while the chains shift"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_ch*.scan_in"]
+modes = ["func"]
+reason = "the chain inputs only shift while scan_en is high, and this mode holds scan_en low, so each partition's scan flops take their functional inputs"

@@ -4,36 +4,40 @@ Thelxinoe-MC is a four-channel DDR5 memory controller with ownership tracking, b
 Each channel is one hardened partition, `mc_channel`, placed four times as `u_ch0` to `u_ch3`, and drives a DDR5 RDIMM channel of two 40-bit subchannels through DFI 5.0 at 1:2.
 The top, `thelxinoe_mc`, holds the four mesh-stop port pairs, the write buffers and ownership caches in twelve SRAMs, the AHB-Lite register slave, the clock trunk with its four regional gates, and the reset synchronizers.
 
-![Top level after global placement](doc/images/thelxinoe_mc_place.png)
+![Top level after detailed routing](doc/images/thelxinoe_mc_route.png)
 
-The picture is the top after global placement in run thelxinoe_mc_route_1, as the flow's placement stage writes it: the four partitions in the south row around the PLL keep-out, and the SRAM groups with the top's logic in the north band.
+![Partition after detailed routing](doc/images/mc_channel_route.png)
+
+The pictures are the top and the partition after detailed routing, in runs thelxinoe_mc_route_2 and mc_channel_route_7, as the flow's final report draws them. The top shows the four partitions in the south row around the PLL keep-out, and the SRAM groups with the top's logic in the north band. The white crosses are the routers' remaining violations: 3,437 at the top, in the north band and at the partitions' north edges, and 15,098 in the partition, over the dense register arrays in its west half.
 
 ## Status
 
-**Not signed off.** Both levels are at full size and through global routing: the partition in run mc_channel_route_5 and the top in run thelxinoe_mc_route_1. Neither level has a routed database, GDS or a whole `signoff run` yet. Detailed routing of the partition left 60,835 violations after its first round. Its next pass (run mc_channel_route_6, with global-route layer adjustments and the router stopped early) had not finished global routing when these figures were written. The top's detailed routing waits for the partition, since the partition's router alone peaked at 30.6 GB, and the top's GDS needs the partition's.
-Figures below come from commit 516b9c3 unless a row names another. The RTL has not changed since e103fe4, and no run of this pass has called for a change; the freeze is declared once both levels have a whole sign-off run.
+**Not signed off.** Both levels have been through detailed routing to a final database and GDS once, in runs mc_channel_route_7 and thelxinoe_mc_route_2. The router was stopped after two passes at each level, so both layouts still carry routing violations, and the sign-off runs below fail on them. Figures come from commit 2ff4fbd for the partition's global and detailed routing and 3342b4c for the top's tree and global routing, unless a row names another. The RTL has not changed since e103fe4.
+
+@@SIGNOFF@@
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS on global routes, partition | positive | -11.7 ps (6 endpoints) | run mc_channel_route_5 |
-| Clock, hold at FF on global routes, partition | positive | -13.5 ps (132 endpoints; bounded hold repair stopped at -16.5 ps on a wbf_data input) | run mc_channel_route_5 |
-| Clock, setup and hold on global routes, top | positive | +5.4 ps and +6.0 ps at the end of repair | run thelxinoe_mc_route_1 |
-| Setup and hold, routed and extracted, both modes, SS and FF, 5% OCV | positive | not measured | no routed database yet |
-| `mc_clk` insertion delay | at most 600 ps | 606.6 ps at SS, 411.3 ps at FF (estimate, missed) | `make top-clock` on the trees of thelxinoe_mc_route_1 and mc_channel_route_5 |
-| Skew within a partition | 80 ps | 35.7 ps at SS, 27.2 ps at FF (estimate) | `make top-clock`, same databases |
-| Skew across the hierarchy | 100 ps | 186.5 ps at SS, 175.0 ps at FF (estimate, missed) | `make top-clock`, same databases |
-| Regional gate outputs | within 25 ps | 1.2 ps at SS and FF (estimate) | `make top-clock`, same databases |
-| Gate-enable slack, both modes and corners | positive | setup +14.9 ps, hold +310.3 ps worst (estimate) | `make top-clock`, same databases |
-| SRAM clock ahead of its input registers | 40 to 60 ps | 32.2 to 71.1 ps at SS, six of twelve outside (estimate, missed) | `make top-clock`, same databases |
-| Partition utilization at start | 58% | 57.9% | `make check-targets` on route run 5 |
+| Setup at SS, routed and extracted by the flow, partition | positive | -99.1 ps (161 endpoints, TNS -4.09 ns), on `u_wr_path.fetched` behind a 36 fF wire | run mc_channel_route_7, final report |
+| Hold at FF, routed and extracted by the flow, partition | positive | -2.2 ps (7 endpoints); +5.3 ps at SS | run mc_channel_route_7, final report |
+| Setup and hold on global routes, partition | positive | -26.5 ps at SS (2 endpoints), -3.7 ps hold at FF (25 endpoints) | run mc_channel_route_7 |
+| Setup and hold on global routes, top | positive | +6.5 ps and +6.0 ps at the end of repair | run thelxinoe_mc_route_2 |
+| Router violations after two passes | none | partition 15,098; top 3,437 | runs mc_channel_route_7 and thelxinoe_mc_route_2 |
+| `mc_clk` insertion delay | at most 600 ps | 554.9 ps at SS, 379.1 ps at FF | `make top-clock` on the final databases and SPEF of thelxinoe_mc_route_2 and mc_channel_route_7 |
+| Skew within a partition | 80 ps | 51.6 ps at SS, 47.5 ps at FF | `make top-clock`, same databases |
+| Skew across the hierarchy | 100 ps | 87.7 ps at SS, 66.4 ps at FF | `make top-clock`, same databases |
+| Regional gate outputs | within 25 ps | 0.7 ps at SS and FF | `make top-clock`, same databases |
+| Gate-enable slack, both modes and corners | positive | setup +495.5 ps, hold +237.1 ps worst | `make top-clock`, same databases |
+| SRAM clock ahead of its input registers | 40 to 60 ps | 83.3 to 130.8 ps at SS, all twelve over 60 ps (missed); 25.5 to 59.7 ps in the tree stage's estimate | `make top-clock`, same databases |
+| Partition utilization at start | 58% | 57.9% (66% after routing) | `make check-targets` on route run 5; final report of route run 7 |
 | Top channels | at most 12 um | 11.95 um | `make check-targets` on route run 1 |
 | SLVT share | at most 25% | partition 10.4% (tree), top 5.9% (global route) | `make check-targets` |
-| Static IR drop, top + partition | 2.5% (2.0 + 0.5) | not measured | no sign-off `ir` run yet |
+| Static IR drop, top + partition | 2.5% (2.0 + 0.5) | @@IR@@ | @@IRSRC@@ |
 | Throughput, worst channel | at most 2.0 cycles per line | 10.18 cycles per line | testbench `+test=workload`, `make signoff-function` on dc758dc |
 | Coverage, lines and branches | 90% | 99.9% of lines | `make signoff-function` on dc758dc |
 | Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | `make signoff-function` on dc758dc |
 | Ownership result to its queue entry | within 8 cycles | 4 cycles by construction | Specification, Ownership pipeline |
-| Synthesized size, partition | 78,000 cells (1.5 x 52,000) | 72,869 logic cells, 79,793 in all (sign-off `size` passes) | `signoff run --only lock,design,size` on 516b9c3 |
+| Synthesized size, partition | 78,000 cells (1.5 x 52,000) | 72,869 logic cells, 79,793 in all (sign-off `size` passes) | `signoff run` of mc_channel, this pass |
 | Synthesized size, top | 54,000 cells (1.5 x 36,000) | 66,784 cells after synthesis, over the ceiling | run thelxinoe_mc_place_6 |
 
 Closed:
@@ -42,22 +46,16 @@ Closed:
 - full RTL of both levels, unchanged since e103fe4, and the top-level testbench with eleven runs that all pass
 - coverage of lines and branches (99.9% of lines, sign-off `coverage` passes, in CI), and the four-state X check (`make xcheck`)
 - both flows on a designed floorplan, with scan chains swapped and stitched by our own scripts, pin registers at their pins, and gated clock groups balanced by our own tree hooks
-- the partition's clock tree and global routing with no overflow (run mc_channel_route_5)
-- the top's own trunk, regional gates, gate and tap balance, tree and global routing with no overflow (runs thelxinoe_mc_cts_2 and thelxinoe_mc_route_1)
-- `make signoff`, which rebuilds both levels to GDS and runs sign-off and the own checks (not yet run through)
+- both levels through detailed routing to a final database and GDS, the partition's GDS merged into the top's (runs mc_channel_route_7 and thelxinoe_mc_route_2)
+- the top's own trunk, regional gates, gate and tap balance, and tree
+- `make signoff`, which rebuilds both levels to GDS and runs sign-off and the own checks (not yet run through in one piece)
 - flat timing across the hierarchy as a script (`make flat-timing`), seen to fail on its bad inputs
 
 Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
-- detailed routing, GDS, abstracts from the routed partition, and `signoff run` of both levels in both modes: the partition's router left 60,835 violations after its first round (run mc_channel_route_5), most of them on M2 and M3
-- clock: insertion at SS 6.6 ps over 600 ps, skew across the hierarchy 186.5 ps against 100 ps (the earliest top registers lead the balanced taps by about 150 ps), and six SRAMs outside their 40 to 60 ps lead
-- the partition's hold at FF on global routes (-13.5 ps, 132 endpoints), where bounded hold repair stops
-- flat timing across the hierarchy (`make flat-timing` is in place and fails until both sign-off runs exist), the scan shift simulation of the final netlists, and the static IR target
-- throughput: 10.18 cycles per line against 2.0, limited by row misses whose activates hold the four queue entries; 2.0 is also the DRAM bus peak, which refresh alone (7.6%) puts out of reach over a window that contains a refresh
-- size of the top: 66,784 cells against 54,000
-- mutants: 25 of 30 caught over all modules (26 needed) and 13 of 20 in control logic (14 needed); three survivors cannot be reached, five leave every output unchanged, and four change only behaviour that the specification leaves free
+@@OPEN@@
 
-## Tools## Tools
+## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS counts as signed off.
 It also needs OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 with pytest, and, for the protocol models only, `rumur` (Debian package).
