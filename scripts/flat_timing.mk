@@ -19,6 +19,9 @@ FLAT_STA = env -u SCAN_EN_FREE sta -no_init -no_splash -threads 2 -exit
 FLAT_PRINT = $(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLAT_LIB_CONFIG))
 FLAT_LIST_slow = WC_NLDM_LIB_FILES
 FLAT_LIST_fast = BC_NLDM_LIB_FILES
+# Sign-off names its parasitics by corner
+FLAT_SPEF_slow = SS
+FLAT_SPEF_fast = FF
 
 # $(1): mode, $(2): corner
 define flat_run
@@ -26,8 +29,8 @@ define flat_run
 	FLAT_LIBERTY="$$($(FLAT_PRINT) print-$(FLAT_LIST_$(2)) | sed -n 's/^$(FLAT_LIST_$(2)): //p')" \
 	FLAT_MACRO_LIBERTY="$(strip $(FLAT_MACRO_LIBS))" \
 	FLAT_NETLISTS="$(FLAT_TOP_OUT)/layout/final.v $(FLAT_CH_OUT)/layout/final.v" \
-	FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(2).spef \
-	FLAT_PARTITIONS="$(foreach instance,$(FLAT_INSTANCES),$(instance) $(FLAT_CH_OUT)/parasitics/$(2).spef)" \
+	FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(FLAT_SPEF_$(2)).spef \
+	FLAT_PARTITIONS="$(foreach instance,$(FLAT_INSTANCES),$(instance) $(FLAT_CH_OUT)/parasitics/$(FLAT_SPEF_$(2)).spef)" \
 	FLAT_SDC=$(FLAT_SDC_DIR)/$(FLAT_TOP).$(1).sdc FLAT_CLOCK_GATES="$(FLAT_CLOCK_GATES)" \
 	$(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_WORK)/$(1)_$(2).log 2>&1 || true
 
@@ -70,8 +73,8 @@ FLAT_CHECK = $(MAKE) --no-print-directory -f $(FLAT_MAKEFILE) flat-timing $(FLAT
 # $(1): design, $(2): its results
 define flat_fixture_out
 	@mkdir -p $(FLAT_FIXTURE)/out/$(1)/layout $(FLAT_FIXTURE)/out/$(1)/parasitics
-	cp $(2)/6_final.spef $(FLAT_FIXTURE)/out/$(1)/parasitics/slow.spef
-	cp $(2)/6_final.spef $(FLAT_FIXTURE)/out/$(1)/parasitics/fast.spef
+	cp $(2)/6_final.spef $(FLAT_FIXTURE)/out/$(1)/parasitics/SS.spef
+	cp $(2)/6_final.spef $(FLAT_FIXTURE)/out/$(1)/parasitics/FF.spef
 	cp $(2)/6_final.v $(FLAT_FIXTURE)/out/$(1)/layout/final.v
 endef
 
@@ -124,7 +127,7 @@ flat-timing-selftest: flat-timing-fixture
 	@sed 's/-period 800/-period 300/' $(FLAT_CASES)/flat_top/flat_top.func.sdc > $(FLAT_BAD_INPUTS)/sdc_fast/flat_top.func.sdc
 	$(call flat_bad_case,copy_without_spef,FAIL u_blk1 has [0-9]+ unannotated nets,FLAT_INSTANCES=u_blk0)
 	$(call flat_bad_case,missing_netlist,FAIL \(missing netlist .*final\.v\),FLAT_CH_OUT=$(FLAT_BAD_INPUTS)/no_netlist)
-	$(call flat_bad_case,missing_spef,FAIL \(missing SPEF .*slow\.spef\),FLAT_TOP_OUT=$(FLAT_BAD_INPUTS)/no_spef)
+	$(call flat_bad_case,missing_spef,FAIL \(missing SPEF .*SS\.spef\),FLAT_TOP_OUT=$(FLAT_BAD_INPUTS)/no_spef)
 	$(call flat_bad_case,unlinked_block,FAIL .link of flat_top left,FLAT_CH_OUT=$(FLAT_BAD_INPUTS)/renamed)
 	$(call flat_bad_case,unconstrained_outputs,FAIL [0-9]+ unconstrained endpoints?$$,FLAT_SDC_DIR=$(FLAT_BAD_INPUTS)/sdc_open)
 	$(call flat_bad_case,setup_violation,FAIL setup slack -,FLAT_SDC_DIR=$(FLAT_BAD_INPUTS)/sdc_fast)
