@@ -104,3 +104,25 @@ The flow's own extraction and timing give:
 The worst setup paths start at ``u_rd_path.ret_pending[14]`` and ``u_wr_path.line_read`` and end on ``u_wr_path.fetched``.
 Their last gate (``_090260_``, OA21x2) drives 36.2 fF at 211 ps of slew, and the wire adds 98 ps, so these endpoints need a buffer on that net by ECO.
 The routed layout's violations gather over the dense register arrays in the west half (picture in the README), which points at cell density there rather than at a layer.
+
+Sign-off
+--------
+
+``signoff run signoff/mc_channel.toml --record`` on the final database of commit 1681a2b was stopped by the out-of-memory killer twice, after 9 minutes with 6 threads beside the top's router, and after 59 minutes with 3 threads beside the top's sign-off; its main process had reached 16 GB.
+Its first start failed structure on 28 unread inputs, the spare read-data lanes, which the configuration has listed since.
+The second start had reported these checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - Checks
+   * - PASS
+     - lock, placement, size, structure, design, crossings, grid, equiv, parasitics, corners, power, bench, coverage, ir (0.21% on VDD, 0.24% on VSS)
+   * - FAIL
+     - lvs (550 shorts), routing (24 of 28 rule items), slack (setup -99.1 ps at SS on 155 endpoints, output setup -31.0 ps, hold -16.4 ps at FF on 263 endpoints), electrical (169 slew pins at SS)
+   * - not reached
+     - drc, gatesim, rtl, clocks, sdc, constrained, exceptions, mutants, levels, goals, record
+
+A run of the checks not reached, with ``--only`` and its own folder, was stopped by the same limit before it reported.
+``make scan-shift`` on the final netlist passed: 4 chains, 19,105 flops, every pattern back after its chain's length.

@@ -83,5 +83,5 @@ Clock report on the final databases
 
 Insertion, both skews, the gate outputs and every gate-enable slack (setup +495.5 ps, hold +237.1 ps at worst) meet their limits.
 The one miss is the SRAMs' lead: 83.3 to 130.8 ps at SS, where the tree stage's estimate had given 25.5 to 59.7 ps.
-With extracted wires the trunk arrives about 60 ps sooner at the gates (gate inputs 165 ps against 224 ps estimated), and the SRAM taps, which hang from the trunk through short feeds, gain more than the register trees do.
+With extracted wires the trunk arrives about 60 ps sooner at the gates (gate inputs 165 ps against 224 ps estimated). The likely cause of the larger lead is that the SRAM taps hang from the trunk through short feeds and so gain more of that than the register trees do; this was not traced path by path.
 The trim that the tree stage now applies aims by the estimate, so it will need the extracted offset, or a trim on the routed database.
