@@ -14,7 +14,10 @@ The pictures are the top and the partition after detailed routing, in runs thelx
 
 **Not signed off.** Both levels have been through detailed routing to a final database and GDS once, in runs mc_channel_route_7 and thelxinoe_mc_route_2. The router was stopped after two passes at each level, so both layouts still carry routing violations, and the sign-off runs below fail on them. Figures come from commit 2ff4fbd for the partition's global and detailed routing and 3342b4c for the top's tree and global routing, unless a row names another. The RTL has not changed since e103fe4.
 
-@@SIGNOFF@@
+Sign-off ran on the final databases of commit 1681a2b, with `signoff run NAME.toml --record`.
+
+- `mc_channel`: the whole run was stopped twice by the machine's out-of-memory killer, after 9 and 59 minutes, while the top's router and then the top's sign-off shared the 47 GB. By then these checks had reported. Passed: lock, placement, size, structure, design, crossings, grid, equiv, parasitics, corners, power, bench, coverage and ir. Failed: lvs (550 shorts), routing (24 of 28 rule items), slack (setup -99.1 ps at SS, hold -16.4 ps at FF) and electrical (169 pins over the slew limit at SS). The first start had failed structure on 28 unread inputs, the spare read-data lanes, which are now listed. Not reached: drc, gatesim, rtl, clocks, sdc, constrained, exceptions, mutants and the project checks (levels, goals, record); a run of those alone with `--only` was stopped by the same limit.
+- `thelxinoe_mc`: the whole run (`-j 3`) was still running when these figures were written, and had reported these checks. Passed: lock, placement, design, equiv, grid, parasitics, corners, coverage, power and bench. Open: size (62,213 cells against 54,000, on the pending list). Failed: structure (160 constant DFI outputs and `ahb_htrans[0]`, now listed with the specification's reasons), crossings (`scan_in` into the partitions in func mode, now listed as static), lvs (111 shorts), electrical (9 slew pins, no port buffer on `hclk`), slack (functional hold -38.9 ps at FF, shift-mode hold, recovery and output hold) and macros (the partition's final LEF differs from the one the top was routed with). ir could not judge VSS, because the bump file predated the floorplan; VDD dropped 1.67%.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -29,16 +32,16 @@ The pictures are the top and the partition after detailed routing, in runs thelx
 | Regional gate outputs | within 25 ps | 0.7 ps at SS and FF | `make top-clock`, same databases |
 | Gate-enable slack, both modes and corners | positive | setup +495.5 ps, hold +237.1 ps worst | `make top-clock`, same databases |
 | SRAM clock ahead of its input registers | 40 to 60 ps | 83.3 to 130.8 ps at SS, all twelve over 60 ps (missed); 25.5 to 59.7 ps in the tree stage's estimate | `make top-clock`, same databases |
-| Partition utilization at start | 58% | 57.9% (66% after routing) | `make check-targets` on route run 5; final report of route run 7 |
-| Top channels | at most 12 um | 11.95 um | `make check-targets` on route run 1 |
-| SLVT share | at most 25% | partition 10.4% (tree), top 5.9% (global route) | `make check-targets` |
-| Static IR drop, top + partition | 2.5% (2.0 + 0.5) | @@IR@@ | @@IRSRC@@ |
+| Partition utilization at start | 58% | 57.9% (66% after routing) | `make check-targets` on the final databases of this pass; final report of route run 7 |
+| Top channels | at most 12 um | 11.95 um | `make check-targets`, same databases |
+| SLVT share | at most 25% | partition 10.4%, top 5.9% (final databases) | `make check-targets`, same databases; its IR row fails until both sign-off reports exist |
+| Static IR drop, top + partition | 2.5% (2.0 + 0.5) | partition 0.21% (VDD) and 0.24% (VSS), top 1.67% (VDD), VDD summed 1.88%; the top's VSS not judged (a bump feed point lay outside the die) | sign-off `ir` of both levels on 1681a2b |
 | Throughput, worst channel | at most 2.0 cycles per line | 10.18 cycles per line | testbench `+test=workload`, `make signoff-function` on dc758dc |
 | Coverage, lines and branches | 90% | 99.9% of lines | `make signoff-function` on dc758dc |
 | Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | `make signoff-function` on dc758dc |
 | Ownership result to its queue entry | within 8 cycles | 4 cycles by construction | Specification, Ownership pipeline |
-| Synthesized size, partition | 78,000 cells (1.5 x 52,000) | 72,869 logic cells, 79,793 in all (sign-off `size` passes) | `signoff run` of mc_channel, this pass |
-| Synthesized size, top | 54,000 cells (1.5 x 36,000) | 66,784 cells after synthesis, over the ceiling | run thelxinoe_mc_place_6 |
+| Synthesized size, partition | 78,000 cells (1.5 x 52,000) | 72,869 logic cells, 79,793 in all (sign-off `size` passes) | `signoff run` of mc_channel on 1681a2b |
+| Synthesized size, top | 54,000 cells (1.5 x 36,000) | 62,213 cells, buffers and ties aside, over the ceiling | `signoff run` of thelxinoe_mc on 1681a2b |
 
 Closed:
 
@@ -50,10 +53,22 @@ Closed:
 - the top's own trunk, regional gates, gate and tap balance, and tree
 - `make signoff`, which rebuilds both levels to GDS and runs sign-off and the own checks (not yet run through in one piece)
 - flat timing across the hierarchy as a script (`make flat-timing`), seen to fail on its bad inputs
+- scan shift of both final netlists (`make scan-shift`, `make scan-shift-top` on 1c76bee): every chain returns its pattern, 4 chains and 19,105 flops in the partition, 4 chains and 18,965 flops at the top
+- clock targets on the routed databases: insertion, skew within the partition and across the hierarchy, regional gate outputs and gate-enable slacks (`make top-clock`); the SRAM lead is still open
 
 Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
-@@OPEN@@
+- sign-off runs to the end at both levels: the partition's whole run needs the machine to itself (its main process alone reached 16 GB), and its drc, gatesim, rtl, clocks, sdc, constrained, exceptions and mutants have not run on this layout
+- detailed routing: 15,098 violations left in the partition and 3,437 at the top after two router passes, which sign-off's lvs and routing show as shorts and rule misses; the partition's violations gather over its dense register arrays
+- partition timing: setup -99.1 ps at SS on `u_wr_path.fetched` behind a 36 fF wire, output setup -31.0 ps on `ret_data`, hold -16.4 ps at FF on top-side inputs, and 169 slew misses, all for an ECO on the routed database
+- top timing: functional hold -38.9 ps at FF on partition outputs into `u_port*.event_addr`; in shift, hold on hclk-domain registers into mc_clk-domain ones (-535 ps), recovery from `mc_rst_n` (-2.79 ns) and output hold on `ahb_hresp`, which the shift constraints do not yet set apart; 9 slew misses, and no port buffer on `hclk`, whose root mux the tree builder cloned
+- SRAM clock lead: 83.3 to 130.8 ps on the routed databases against 40 to 60 ps; the trim in the tree stage (added after this pass) aims by the estimate, which read about 60 ps less
+- flat timing across the hierarchy (`make flat-timing` on 1f5b002, with sign-off's top netlist and SPEF and, for the partition, sign-off's netlist with the flow's SPEF, since the stopped run left none): func at SS setup -97.5 ps (530 endpoints, worst `u_cfg_sync.cfg_addr[5]` into `u_ch3/u_csr.offset[5]`) and hold -40.4 ps; func at FF hold -49.9 ps (591 endpoints, worst `u_ch1` `oev_addr[22]` into `u_port1.event_addr[22]`); shift at SS setup -2.80 ns (recovery from `mc_rst_n`) and hold -535.5 ps; shift at FF setup -2.48 ns and hold -393.7 ps
+- the static IR target: sign-off's ir gave the partition 0.21% on VDD and 0.24% on VSS and the top 1.67% on VDD, 1.88% summed; the top's VSS was not judged, because 32 feed points of the bump file, written from an earlier floorplan, lay outside the die (written again since); `make check-targets` reads both sign-off reports, and the partition's was not written
+- throughput: 10.18 cycles per line against 2.0, limited by row misses whose activates hold the four queue entries; 2.0 is also the DRAM bus peak, which refresh alone (7.6%) puts out of reach over a window that contains a refresh
+- size of the top: 62,213 cells after synthesis (buffers and ties aside) against 54,000
+- mutants: 25 of 30 caught over all modules (26 needed) and 13 of 20 in control logic (14 needed); three survivors cannot be reached, five leave every output unchanged, and four change only behaviour that the specification leaves free
+- RTL freeze: not declared yet, because neither level has a whole sign-off run; the RTL has not changed since e103fe4, and no report of this pass called for a change
 
 ## Tools
 
