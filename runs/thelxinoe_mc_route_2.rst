@@ -85,3 +85,29 @@ Insertion, both skews, the gate outputs and every gate-enable slack (setup +495.
 The one miss is the SRAMs' lead: 83.3 to 130.8 ps at SS, where the tree stage's estimate had given 25.5 to 59.7 ps.
 With extracted wires the trunk arrives about 60 ps sooner at the gates (gate inputs 165 ps against 224 ps estimated). The likely cause of the larger lead is that the SRAM taps hang from the trunk through short feeds and so gain more of that than the register trees do; this was not traced path by path.
 The trim that the tree stage now applies aims by the estimate, so it will need the extracted offset, or a trim on the routed database.
+
+Sign-off
+--------
+
+``signoff run signoff/thelxinoe_mc.toml -j 3 --record`` on the final database of commit 1681a2b started at the end of the top's final stage, beside the partition's sign-off, and was still running 75 minutes in, when the session ended.
+By then it had reported these checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - Checks
+   * - PASS
+     - lock, placement, design, equiv, grid, parasitics, corners, coverage, power, bench, gatesim
+   * - OPEN
+     - size (62,213 cells against 54,000, on the pending list)
+   * - FAIL
+     - structure (160 constant DFI outputs, ``ahb_htrans[0]``), crossings (``scan_in`` into the partitions in func), lvs (111 shorts), electrical (9 slew pins, no port buffer on ``hclk``), slack (functional hold -38.9 ps at FF; in shift hold -535 ps, recovery -2.79 ns, output hold -464 ps), macros (partition LEF), routing (26 of 30 rule items)
+   * - ERROR
+     - ir: VSS not judged, a bump feed point outside the die; VDD 1.67%
+   * - not reported
+     - drc, rtl, mutants, clocks, sdc, constrained, exceptions, levels, goals, record
+
+The structure and crossings entries, and the bump file, have been written since; the rest stand in signoff/pending.
+
+``make scan-shift-top`` on the final netlist passed (4 chains, 18,965 flops), and ``make flat-timing`` on 1f5b002 failed as the README lists.

@@ -17,7 +17,7 @@ The pictures are the top and the partition after detailed routing, in runs thelx
 Sign-off ran on the final databases of commit 1681a2b, with `signoff run NAME.toml --record`.
 
 - `mc_channel`: the whole run was stopped twice by the machine's out-of-memory killer, after 9 and 59 minutes, while the top's router and then the top's sign-off shared the 47 GB. By then these checks had reported. Passed: lock, placement, size, structure, design, crossings, grid, equiv, parasitics, corners, power, bench, coverage and ir. Failed: lvs (550 shorts), routing (24 of 28 rule items), slack (setup -99.1 ps at SS, hold -16.4 ps at FF) and electrical (169 pins over the slew limit at SS). The first start had failed structure on 28 unread inputs, the spare read-data lanes, which are now listed. Not reached: drc, gatesim, rtl, clocks, sdc, constrained, exceptions, mutants and the project checks (levels, goals, record); a run of those alone with `--only` was stopped by the same limit.
-- `thelxinoe_mc`: the whole run (`-j 3`) was still running when these figures were written, and had reported these checks. Passed: lock, placement, design, equiv, grid, parasitics, corners, coverage, power and bench. Open: size (62,213 cells against 54,000, on the pending list). Failed: structure (160 constant DFI outputs and `ahb_htrans[0]`, now listed with the specification's reasons), crossings (`scan_in` into the partitions in func mode, now listed as static), lvs (111 shorts), electrical (9 slew pins, no port buffer on `hclk`), slack (functional hold -38.9 ps at FF, shift-mode hold, recovery and output hold) and macros (the partition's final LEF differs from the one the top was routed with). ir could not judge VSS, because the bump file predated the floorplan; VDD dropped 1.67%.
+- `thelxinoe_mc`: the whole run (`-j 3`) was still running when these figures were written, 75 minutes in, and had reported these checks. Passed: lock, placement, design, equiv, grid, parasitics, corners, coverage, power, bench and gatesim (the bench on the synthesized and final netlists). Open: size (62,213 cells against 54,000, on the pending list). Failed: structure (160 constant DFI outputs and `ahb_htrans[0]`, now listed with the specification's reasons), crossings (`scan_in` into the partitions in func mode, now listed as static), lvs (111 shorts), electrical (9 slew pins, no port buffer on `hclk`), slack (functional hold -38.9 ps at FF, shift-mode hold, recovery and output hold) macros (the partition's final LEF differs from the one the top was routed with) and routing (26 of 30 rule items). ir could not judge VSS, because the bump file predated the floorplan; VDD dropped 1.67%. Not reported by then: drc, rtl, mutants, clocks, sdc, constrained, exceptions and the project checks.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -58,7 +58,7 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
-- sign-off runs to the end at both levels: the partition's whole run needs the machine to itself (its main process alone reached 16 GB), and its drc, gatesim, rtl, clocks, sdc, constrained, exceptions and mutants have not run on this layout
+- sign-off runs to the end at both levels: the partition's whole run needs the machine to itself (its main process alone reached 16 GB), and its drc, gatesim, rtl, clocks, sdc, constrained, exceptions and mutants have not run on this layout; the top's drc, rtl, mutants, clocks, sdc, constrained and exceptions had not reported when the session ended
 - detailed routing: 15,098 violations left in the partition and 3,437 at the top after two router passes, which sign-off's lvs and routing show as shorts and rule misses; the partition's violations gather over its dense register arrays
 - partition timing: setup -99.1 ps at SS on `u_wr_path.fetched` behind a 36 fF wire, output setup -31.0 ps on `ret_data`, hold -16.4 ps at FF on top-side inputs, and 169 slew misses, all for an ECO on the routed database
 - top timing: functional hold -38.9 ps at FF on partition outputs into `u_port*.event_addr`; in shift, hold on hclk-domain registers into mc_clk-domain ones (-535 ps), recovery from `mc_rst_n` (-2.79 ns) and output hold on `ahb_hresp`, which the shift constraints do not yet set apart; 9 slew misses, and no port buffer on `hclk`, whose root mux the tree builder cloned
