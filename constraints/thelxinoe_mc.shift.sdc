@@ -17,6 +17,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_mode]
 # Shift mode: chains shift on every scan_clk edge
 set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the tester holds both resets inactive while the chains shift, as
+# the scan shift simulation of the final netlist does
+set_case_analysis 1 [get_ports {mc_rst_n hresetn}]
 
 # OCV
 set_timing_derate -early 0.95
@@ -30,7 +33,6 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-set resets [get_ports {mc_rst_n hresetn}]
 set inputs {}
 foreach port [all_inputs -no_clocks] {
   if {[get_full_name $port] ni {mc_rst_n hresetn scan_mode scan_en mc_clk hclk}} {
@@ -44,11 +46,3 @@ set_input_delay {*}$at_scan -max $scan_budget $inputs
 set_input_delay {*}$at_scan -min 0 $inputs
 set_output_delay {*}$at_scan -max $scan_budget [all_outputs]
 set_output_delay {*}$at_scan -min 0 [all_outputs]
-
-# RESETS
-set_input_delay {*}$at_scan -max $scan_budget $resets
-set_input_delay {*}$at_scan -min 0 $resets
-# Both resets assert asynchronously and are released through their domain's
-# synchronizer, so they are bounded to one mc_clk period and have no hold check.
-set_max_delay 1111 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets

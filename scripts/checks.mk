@@ -48,7 +48,7 @@ SCAN_ARGS = --chains $(CHECK_CH_RESULTS)/scan_chains.tsv --expect 4 --top mc_cha
 # The top's stitch numbers its chains from 0 on scan_in[19:16], and scan_mode
 # gives both clock roots to scan_clk. The partitions are black boxes.
 SCAN_TOP_ARGS = --chains $(CHECK_TOP_RESULTS)/scan_chains.tsv --expect 4 --port-offset 16 \
-  --top thelxinoe_mc --clock scan_clk --hold scan_mode=1 scan_en=1
+  --top thelxinoe_mc --clock scan_clk --hold scan_mode=1 scan_en=1 mc_rst_n=1 hresetn=1
 
 # $(1): database, $(2): folder for its netlist and black boxes, $(3): netlist name
 define scan_netlist

@@ -156,6 +156,56 @@ foreach iterm [$root_net getITerms] {
 foreach iterm $sinks { $iterm disconnect }
 trunk_connect $root A $root_net
 
+# HCLK ROOT
+# hclk gets a buffer at its port, which the flow's port buffering leaves out
+# on a clock, and its root mux goes beside that buffer, sized as mc_clk's.
+# In the first routed pass (thelxinoe_mc_route_2) timing repair had cloned
+# the mux, and the port's net to the two copies reached 462 ps of slew, so
+# both root muxes are kept from repair.
+set hroot_net [$block findNet hclk_root]
+if {$hroot_net eq "NULL"} {
+  utl::error FLW 1011 "Net hclk_root is missing"
+}
+set hmux NULL
+foreach iterm [$hroot_net getITerms] {
+  if {[$iterm isOutputSignal]} { set hmux [$iterm getInst] }
+}
+set hclk_bterm [$block findBTerm hclk]
+if {$hmux eq "NULL" || $hclk_bterm eq "NULL" || [$hclk_bterm getNet] eq "NULL"} {
+  utl::error FLW 1012 "hclk_root has no driver, or hclk no port net"
+}
+$hmux swapMaster [$db findMaster $::env(TRUNK_MUX_CELL)]
+set hclk_loads {}
+foreach iterm [[$hclk_bterm getNet] getITerms] {
+  if {[$iterm isInputSignal]} { lappend hclk_loads [$iterm getInst]/[[$iterm getMTerm] getName] }
+}
+if {[llength $hclk_loads] != 1 || [lindex [split [lindex $hclk_loads 0] /] 0] ne [$hmux getName]} {
+  utl::error FLW 1013 "hclk should drive only its root mux, and drives $hclk_loads"
+}
+set hmux_pin [lindex [split [lindex $hclk_loads 0] /] 1]
+insert_buffer -buffer_cell $::env(HCLK_PORT_CELL) -load_pins $hclk_loads \
+  -buffer_name hclk_port_buffer -net_name hclk_port_net
+set hclk_buffer NULL
+foreach iterm [[[$hmux findITerm $hmux_pin] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} { set hclk_buffer [$iterm getInst] }
+}
+if {$hclk_buffer eq "NULL" || [[$hclk_buffer getMaster] getName] ne $::env(HCLK_PORT_CELL)} {
+  utl::error FLW 1014 "No port buffer drives hclk's root mux"
+}
+set pin_box [$hclk_bterm getBBox]
+set core [$block getCoreArea]
+set hclk_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * [[$hmux getMaster] getHeight])}]
+set hclk_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 4 * $dbu)}]
+$hclk_buffer setLocation $hclk_x $hclk_y
+$hclk_buffer setPlacementStatus PLACED
+$hmux setLocation [expr {$hclk_x + [[$hclk_buffer getMaster] getWidth] + $dbu / 2}] $hclk_y
+$hmux setPlacementStatus PLACED
+foreach inst [list $mux $hmux $hclk_buffer] {
+  $inst setDoNotTouch 1
+}
+utl::info FLW 1015 [format "hclk port buffer %s and root mux %s at (%.2f, %.2f) um" \
+  [$hclk_buffer getName] [$hmux getName] [trunk_um $hclk_x] [trunk_um $hclk_y]]
+
 # CENTRE
 # A vertical run on M7 up to the ch_clk pins' height, then a buffer for each
 # half that drives one run on M6 to its gate channel

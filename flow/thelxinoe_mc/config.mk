@@ -100,6 +100,11 @@ export TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 # ICGx1 took about 200 ps into the partition pin at SS
 export TRUNK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export TRUNK_GATE_MAX_PS = 150
+# hclk's port buffer, beside its root mux at the port
+export HCLK_PORT_CELL = BUFx4f_ASAP7_75t_SL
+# Delay buffers on the scan leg of hclk's root mux, at most, which bring the
+# hclk registers to the mc_clk registers' arrival in shift mode
+export SHIFT_DELAY_MAX = 80
 # As the partition's tree, so that both levels track across corners
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 # Port budgets count from the built tree, so timing repair waits for the hook
@@ -117,6 +122,10 @@ export SRAM_CLOCK_EARLY_MIN = 40
 export SRAM_CLOCK_EARLY_MAX = 60
 export SRAM_CLOCK_EARLY_PS = 70
 export SRAM_CLOCK_TRIM_PS = 50
+# Lead that routing and extraction added over the tree stage's estimate in the
+# first routed pass (thelxinoe_mc_route_2): 83.3 to 130.8 ps in the clock
+# report against 25.5 to 59.7 ps in the tree stage, about 60 ps each
+export SRAM_CLOCK_ROUTED_PS = 60
 export SRAM_CLOCK_DRIVER_CELL = BUFx8_ASAP7_75t_L
 # A partition's hold reads 4 to 6 ps worse in flat timing
 export HOLD_SLACK_MARGIN = 6

@@ -181,12 +181,14 @@ utl::info FLW 1033 [format "Gate groups: %d gates, %d delay buffers, %d at or af
 # Two rounds: the first with the nominal delay of a buffer, the second with
 # the delay that the first one measured
 # The SRAMs are brought SRAM_CLOCK_EARLY_PS ahead of the registers, because
-# they need about 50 ps of hold.
+# they need about 50 ps of hold. The lead grows by SRAM_CLOCK_ROUTED_PS from
+# this estimate to the routed and extracted layout, so the taps aim that much
+# less by the estimate.
 set taps {registers_west registers_east gates_west gates_east srams_west srams_east}
 foreach tap $taps {
   dict set nets $tap [[[$block findInst clock_$tap] findITerm Y] getNet]
   dict set before $tap [tap_mean [dict get $nets $tap]]
-  dict set targets $tap [expr {[string match srams* $tap] ? $target - $::env(SRAM_CLOCK_EARLY_PS) : $target}]
+  dict set targets $tap [expr {[string match srams* $tap] ? $target - $::env(SRAM_CLOCK_EARLY_PS) + $::env(SRAM_CLOCK_ROUTED_PS) : $target}]
 }
 foreach tap $taps {
   set count [expr {max(0, round(([dict get $targets $tap] - [dict get $before $tap]) / $::env(TAP_DELAY_STEP_PS)))}]
@@ -214,6 +216,88 @@ foreach tap $taps {
 
 # SRAM CLOCK PINS
 source $::env(TOP_SRAM_CLOCK_TCL)
+
+# SHIFT-MODE BALANCE
+# In shift mode scan_clk drives both roots. hclk's tree is far shorter than
+# mc_clk's trunk and tree: in the first routed pass (thelxinoe_mc_route_2) the
+# hclk registers were clocked about 640 ps before the mc_clk ones in shift,
+# which gave -535 ps of hold at SS on the AHB-to-configuration crossing and
+# -464 ps of output hold on ahb_hresp against the registers' mean arrival.
+# Delay buffers on the scan leg of hclk's root mux bring its registers to the
+# mean of the mc_clk registers in shift mode. hclk's own leg does not pass
+# them, so the functional mode is unchanged. The measurement uses a clock on
+# scan_clk with scan_mode held at 1, both removed again before repair.
+proc ::scan_leg {inst} {
+  # The input of inst that scan_clk reaches through at most eight cells
+  set block [ord::get_db_block]
+  set scan_net [[$block findBTerm scan_clk] getNet]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set front [list [$iterm getNet]]
+    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+      set next {}
+      foreach net $front {
+        if {$net eq $scan_net} { return [$inst getName]/[[$iterm getMTerm] getName] }
+        foreach other [$net getITerms] {
+          if {![$other isOutputSignal]} continue
+          foreach input [[$other getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return ""
+}
+proc ::shift_means {} {
+  set block [ord::get_db_block]
+  set mc {}
+  foreach tap {registers_west registers_east} {
+    lappend mc [tap_mean [[[$block findInst clock_$tap] findITerm Y] getNet]]
+  }
+  return [list [tap_mean [$block findNet hclk_root]] [expr {[tcl::mathop::+ {*}$mc] / [llength $mc]}]]
+}
+proc ::shift_delay {pin count} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[$block findInst [lindex [split $pin /] 0]] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $::env(TAP_DELAY_CELL) -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_delay_shift -net_name clock_delay_shift_net
+  }
+}
+set hmux NULL
+foreach iterm [[$block findNet hclk_root] getITerms] {
+  if {[$iterm isOutputSignal]} { set hmux [$iterm getInst] }
+}
+set shift_pin [scan_leg $hmux]
+if {$shift_pin eq ""} {
+  utl::error FLW 1037 "scan_clk reaches no input of hclk's root mux [$hmux getName]"
+}
+set_case_analysis 1 [get_ports scan_mode]
+create_clock -name shift_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks shift_probe]
+lassign [shift_means] shift_hclk shift_mc
+set shift_count [expr {min($::env(SHIFT_DELAY_MAX), max(0, round(($shift_mc - $shift_hclk) / $::env(TAP_DELAY_STEP_PS))))}]
+shift_delay $shift_pin $shift_count
+estimate_parasitics -placement
+lassign [shift_means] shift_middle -
+if {$shift_count > 0} {
+  set step [expr {($shift_middle - $shift_hclk) / $shift_count}]
+  if {$step >= 1.0} {
+    set more [expr {min($::env(SHIFT_DELAY_MAX) - $shift_count, max(0, round(($shift_mc - $shift_middle) / $step)))}]
+    shift_delay $shift_pin $more
+    incr shift_count $more
+    estimate_parasitics -placement
+  }
+}
+lassign [shift_means] shift_after shift_mc_after
+utl::info FLW 1038 [format "Shift mode: %d delay buffers ahead of %s, hclk registers %.1f ps (were %.1f), mc_clk registers %.1f ps" \
+  $shift_count $shift_pin $shift_after $shift_hclk $shift_mc_after]
+delete_clock [get_clocks shift_probe]
+unset_case_analysis [get_ports scan_mode]
 
 # TEST-MODE NET
 # scan_mode is a constant in both modes, so repair_design leaves its nets

@@ -81,6 +81,9 @@ proc ::sram_input_registers {inst} {
 # of its own driver. The taps aim above the window's middle, because the
 # input registers of the outer write buffers arrive about 20 ps before the
 # others (thelxinoe_mc_route_2), and only delay can be added here.
+# Each lead is the placement estimate plus SRAM_CLOCK_ROUTED_PS, the lead that
+# routing and extraction added in the first routed pass: the tree stage read
+# 25.5 to 59.7 ps, the clock report on the routed layout 83.3 to 130.8 ps.
 proc ::sram_early {name} {
   set block [ord::get_db_block]
   set arrivals {}
@@ -91,8 +94,8 @@ proc ::sram_early {name} {
   if {![llength $arrivals]} {
     utl::error FLW 1022 "No clocked register drives SRAM $name"
   }
-  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [tree_arrival $name/clk]}] \
-    [llength $arrivals]]
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [tree_arrival $name/clk] \
+    + $::env(SRAM_CLOCK_ROUTED_PS)}] [llength $arrivals]]
 }
 
 # A delay buffer ahead of a driver gave less than the taps' step, so the trim
@@ -121,7 +124,7 @@ utl::info FLW 1026 "SRAM clock trim: $trimmed delay buffers"
 
 foreach {name original} $::sram_clock_pins {
   lassign [sram_early $name] early registers
-  utl::info FLW 1024 [format "SRAM %s: clock %.1f ps ahead of %d input registers" $name $early $registers]
+  utl::info FLW 1024 [format "SRAM %s: clock %.1f ps ahead of %d input registers, as routed" $name $early $registers]
   if {$early < $::env(SRAM_CLOCK_EARLY_MIN) || $early > $::env(SRAM_CLOCK_EARLY_MAX)} {
     utl::warn FLW 1025 [format "SRAM %s is %.1f ps ahead, outside %s to %s ps" \
       $name $early $::env(SRAM_CLOCK_EARLY_MIN) $::env(SRAM_CLOCK_EARLY_MAX)]
