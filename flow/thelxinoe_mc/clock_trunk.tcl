@@ -159,9 +159,9 @@ trunk_connect $root A $root_net
 # HCLK ROOT
 # hclk gets a buffer at its port, which the flow's port buffering leaves out
 # on a clock, and its root mux goes beside that buffer, sized as mc_clk's.
-# In the first routed pass (thelxinoe_mc_route_2) timing repair had cloned
-# the mux, and the port's net to the two copies reached 462 ps of slew, so
-# both root muxes are kept from repair.
+# In the first routed pass (thelxinoe_mc_route_2) timing repair after the
+# tree had cloned the mux, and the port's net to the two copies reached
+# 462 ps of slew, so the tree hook keeps the mux from that repair.
 set hroot_net [$block findNet hclk_root]
 if {$hroot_net eq "NULL"} {
   utl::error FLW 1011 "Net hclk_root is missing"
@@ -177,7 +177,7 @@ if {$hmux eq "NULL" || $hclk_bterm eq "NULL" || [$hclk_bterm getNet] eq "NULL"} 
 $hmux swapMaster [$db findMaster $::env(TRUNK_MUX_CELL)]
 set hclk_loads {}
 foreach iterm [[$hclk_bterm getNet] getITerms] {
-  if {[$iterm isInputSignal]} { lappend hclk_loads [$iterm getInst]/[[$iterm getMTerm] getName] }
+  if {[$iterm isInputSignal]} { lappend hclk_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
 }
 if {[llength $hclk_loads] != 1 || [lindex [split [lindex $hclk_loads 0] /] 0] ne [$hmux getName]} {
   utl::error FLW 1013 "hclk should drive only its root mux, and drives $hclk_loads"
@@ -200,9 +200,6 @@ $hclk_buffer setLocation $hclk_x $hclk_y
 $hclk_buffer setPlacementStatus PLACED
 $hmux setLocation [expr {$hclk_x + [[$hclk_buffer getMaster] getWidth] + $dbu / 2}] $hclk_y
 $hmux setPlacementStatus PLACED
-foreach inst [list $mux $hmux $hclk_buffer] {
-  $inst setDoNotTouch 1
-}
 utl::info FLW 1015 [format "hclk port buffer %s and root mux %s at (%.2f, %.2f) um" \
   [$hclk_buffer getName] [$hmux getName] [trunk_um $hclk_x] [trunk_um $hclk_y]]
 

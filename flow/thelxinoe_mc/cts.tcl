@@ -217,6 +217,14 @@ foreach tap $taps {
 # SRAM CLOCK PINS
 source $::env(TOP_SRAM_CLOCK_TCL)
 
+# TEST-MODE NET
+# scan_mode is a constant in both modes, so repair_design leaves its nets
+# alone. After the tree its fanout to the clock muxes and to the test enables
+# of the clock gates had up to 4.0 ns of slew (thelxinoe_mc_route_2), so its
+# case analysis is lifted for one round of design repair.
+unset_case_analysis [get_ports scan_mode]
+repair_design_helper
+
 # SHIFT-MODE BALANCE
 # In shift mode scan_clk drives both roots. hclk's tree is far shorter than
 # mc_clk's trunk and tree: in the first routed pass (thelxinoe_mc_route_2) the
@@ -226,7 +234,11 @@ source $::env(TOP_SRAM_CLOCK_TCL)
 # Delay buffers on the scan leg of hclk's root mux bring its registers to the
 # mean of the mc_clk registers in shift mode. hclk's own leg does not pass
 # them, so the functional mode is unchanged. The measurement uses a clock on
-# scan_clk with scan_mode held at 1, both removed again before repair.
+# scan_clk with scan_mode held at 1, both removed again before repair. It
+# follows the repair of the test-mode nets, which buffers the scan leg to
+# mc_clk's mux: measured before that repair, the mc_clk registers read
+# 1192.7 ps in shift mode, where sign-off's extraction of the first routed
+# pass had put them at about 875 ps at SS.
 proc ::scan_leg {inst} {
   # The input of inst that scan_clk reaches through at most eight cells
   set block [ord::get_db_block]
@@ -280,7 +292,9 @@ set_case_analysis 1 [get_ports scan_mode]
 create_clock -name shift_probe -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks shift_probe]
 lassign [shift_means] shift_hclk shift_mc
-set shift_count [expr {min($::env(SHIFT_DELAY_MAX), max(0, round(($shift_mc - $shift_hclk) / $::env(TAP_DELAY_STEP_PS))))}]
+# The first round goes four fifths of the way with the nominal step, and the
+# second finishes with the step that it measured, since only delay can be added
+set shift_count [expr {min($::env(SHIFT_DELAY_MAX), max(0, round(0.8 * ($shift_mc - $shift_hclk) / $::env(TAP_DELAY_STEP_PS))))}]
 shift_delay $shift_pin $shift_count
 estimate_parasitics -placement
 lassign [shift_means] shift_middle -
@@ -299,14 +313,6 @@ utl::info FLW 1038 [format "Shift mode: %d delay buffers ahead of %s, hclk regis
 delete_clock [get_clocks shift_probe]
 unset_case_analysis [get_ports scan_mode]
 
-# TEST-MODE NET
-# scan_mode is a constant in both modes, so repair_design leaves its nets
-# alone. After the tree its fanout to the clock muxes and to the test enables
-# of the clock gates had up to 4.0 ns of slew (thelxinoe_mc_route_2), so its
-# case analysis is lifted for one round of design repair.
-unset_case_analysis [get_ports scan_mode]
-repair_design_helper
-
 # REPAIR
 read_sdc $::env(TOP_FUNC_SDC)
 estimate_parasitics -placement
@@ -323,11 +329,16 @@ sta::redirect_file_end
 # Hold repair may use the HB delay cells, as in the partition. The first tree
 # (thelxinoe_mc_cts_1) ran out of buffers with 17,362 hold misses, so the
 # repair is bounded, and what it leaves stands in the corner report.
+# hclk's root mux is kept from this repair only, which had cloned it in the
+# first routed pass. Kept for longer, it stops design repair of the nets into
+# it (RSZ-3006).
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+$hmux setDoNotTouch 1
 repair_timing_helper -setup
 if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
   utl::warn FLW 1036 "Hold repair stopped: $message"
 }
+$hmux setDoNotTouch 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
