@@ -126,3 +126,32 @@ The second start had reported these checks:
 
 A run of the checks not reached, with ``--only`` and its own folder, was stopped by the same limit before it reported.
 ``make scan-shift`` on the final netlist passed: 4 chains, 19,105 flops, every pattern back after its chain's length.
+
+A third start, alone on the machine with 4 threads, ran every check on the same final database (``signoff run signoff/mc_channel.toml --record -j 4`` on commit 6028c52, whose partition files equal 1681a2b's) in 62 minutes, with a main process of 16.3 GB.
+Its verdict is SIGNOFF FAIL, with 18 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - Checks
+   * - PASS
+     - lock, placement, size, structure, grid, crossings, design, equiv, parasitics, corners, bench, coverage, power, ir, exceptions, constrained, sdc, gatesim
+   * - OPEN (listed)
+     - lvs (550 shorts), routing (24 of 28 rule items), slack (as above), electrical (169 slew pins at SS)
+   * - FAIL
+     - clocks (13 register clock pins over 60 ps of slew at TT, worst 76.8 ps), drc (8 rule items in the west half), rtl (4 outputs and 5,184 register next states differ from the RTL), mutants (22 of 30 and 11 of 20)
+   * - N/A
+     - frozen, macros, antenna, rebuilt, levels, goals, faults, record (17 figures written to runs/signoff.csv)
+
+.. code-block:: none
+
+   FAIL  rtl          3 of 5 items passed, 3027 s
+           fail outputs: 4 of 711 outputs differ from the RTL: dfi_wrdata_p0[145], dfi_wrdata_p1[72], req_credit[0], req_credit[3]
+   FAIL  mutants      0 of 2 items passed, 3669 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (2 others proved equivalent)
+           fail control: 55 % (at least 70), 11 of 20 caught (2 others proved equivalent)
+   SIGNOFF FAIL mc_channel (not signed off): 18 passed; failed: mutants, rtl, drc, clocks; open: routing, lvs, slack, electrical
+
+The drc markers lie between x 11 and 34 um and y 105 and 142 um, in the west half where the router's violations gather; the worst slow clock pin is at (31.1, 71.0) um, and its cause is not traced yet.
+The rtl mismatch is not explained yet: equiv (final against synthesized netlist) and gatesim pass, the layout is younger than the RTL, and 364 RTL registers and 212 netlist registers found no partner.

@@ -139,6 +139,12 @@ export TNS_END_PERCENT = 100
 export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/thelxinoe_mc/grt.tcl
 
+# DETAILED ROUTE
+# The router stops after its third pass. Two passes took 73 minutes and left
+# 3,437 violations (thelxinoe_mc_route_2), and each later pass works only on
+# what is left.
+export DETAILED_ROUTE_END_ITERATION = 2
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/thelxinoe_mc/final.tcl
 export UNIQUE_NAMES_TCL = $(TOP_ROOT)/flow/common/unique_names.tcl
