@@ -81,7 +81,8 @@
       "+test=reset_mc",
       "+test=reset_ahb",
       "+test=registers",
-      "+test=timing"
+      "+test=timing",
+      "+test=refresh"
     ]
   },
   "spec": "doc/specification.rst",

@@ -610,6 +610,8 @@ Each partition is tested where it stands, inside the top.
      - every register, reset values, programming order and ``INIT_START``, register access with ``scan_mode`` selecting ``scan_clk``
    * - ``+test=timing``
      - each channel programmed with its own slower timings, every DRAM command gap held to the programmed value
+   * - ``+test=refresh``
+     - short refresh intervals under row-miss reads that keep each subchannel's queue filled, four intervals without REFab on every subchannel
 
 Beyond the testbench we run a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, flat timing across the hierarchy, and the floorplan check (``scripts/check_floorplan.py``) on the placed design.
 

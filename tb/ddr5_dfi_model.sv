@@ -331,6 +331,9 @@ module ddr5_dfi_model
         check_all_closed(sub, name);
         if (gap > refresh_gap_max())
           fail($sformatf("%s REFab %0d cycles after the previous refresh, most %0d", where(sub), gap, refresh_gap_max()));
+        if (cycle - refresh_stretch_start[CHANNEL][sub] > refresh_stretch_longest[CHANNEL][sub])
+          refresh_stretch_longest[CHANNEL][sub] = cycle - refresh_stretch_start[CHANNEL][sub];
+        refresh_stretch_start[CHANNEL][sub] = cycle;
         last_ref[sub] = cycle;
         refresh_base[sub] = cycle;
         refresh_late[sub] = 0;

@@ -181,6 +181,8 @@ package mc_tb_pkg;
   longint    dram_write_count [CHANNELS] = '{default: 0};
   longint    dram_read_count [CHANNELS] = '{default: 0};
   longint    dram_refresh_count [CHANNELS] = '{default: 0};
+  longint    refresh_stretch_start [CHANNELS][2] = '{default: '{default: 0}};    // last REFab, or where a window opened
+  longint    refresh_stretch_longest [CHANNELS][2] = '{default: '{default: 0}};
   longint    dram_ctrlupd_count [CHANNELS] = '{default: 0};
   longint    dram_phyupd_count [CHANNELS] = '{default: 0};
   longint    dram_sr_entries [CHANNELS] = '{default: 0};

@@ -1767,6 +1767,86 @@ module tb_thelxinoe_mc;
     finish_test();
   endtask
 
+  // REFRESH UNDER TRAFFIC
+  function automatic void refresh_window_open();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int s = 0; s < 2; s++) begin
+        refresh_stretch_start[c][s] = cycle;
+        refresh_stretch_longest[c][s] = 0;
+      end
+  endfunction
+
+  // Four refreshes may be owed at once, so traffic that keeps a subchannel's queues filled
+  // should let four intervals pass there without REFab.
+  function automatic void refresh_window_check(string what);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int s = 0; s < 2; s++) begin
+        longint longest = refresh_stretch_longest[c][s];
+        if (cycle - refresh_stretch_start[c][s] > longest)
+          longest = cycle - refresh_stretch_start[c][s];
+        $display("ch%0d sub%0d longest stretch without REFab under %s: %0d cycles, tREFI %0d",
+                 c, s, what, longest, timing[c].refi);
+        if (longest < 4 * timing[c].refi)
+          fail($sformatf("ch%0d sub%0d refreshes not postponed under %s: longest stretch without REFab %0d cycles, four tREFI %0d",
+                         c, s, what, longest, 4 * timing[c].refi));
+      end
+  endfunction
+
+  function automatic int queued_for(int c, bit sub);
+    int count = 0;
+    foreach (req_queue[c][i])
+      if (req_queue[c][i].addr[0] == sub)
+        count++;
+    return count;
+  endfunction
+
+  // Core reads go to subchannel 0 and I/O reads to subchannel 1, so a refresh that stalls one
+  // subchannel cannot fill the other's queue. Each read misses the open row of bank 0.
+  task automatic row_miss_reads(int c, bit sub, longint window_end);
+    for (int i = 0; cycle < window_end; i++) begin
+      bit [28:0] addr = {16'($urandom_range(4095, 0)), 2'd0, 7'($urandom), 3'd0, sub};
+      while (queued_for(c, sub) >= 6)
+        cycles(1);
+      if (sub)
+        send(c, OP_IORD, addr, 6'(40 + i % 3));
+      else
+        send(c, OP_RD, addr, 6'(1 + i % core_agents));
+    end
+  endtask
+
+  // Short intervals let the window hold five of them.
+  task automatic test_refresh();
+    int interval[CHANNELS] = '{600, 680, 560, 640};
+    int longest_interval = 0;
+    longint window_end;
+
+    for (int c = 0; c < CHANNELS; c++)
+      if (interval[c] > longest_interval)
+        longest_interval = interval[c];
+    power_on();
+    for (int c = 0; c < CHANNELS; c++)
+      reg_write(part(c, TIMING4), 32'(interval[c]));
+    init_channels(4'hF);
+
+    for (int c = 0; c < CHANNELS; c++)
+      class_skip[c] = 1;
+    window_end = cycle + 5 * longest_interval + 800;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int sub = 0; sub < 2; sub++)
+        fork
+          automatic int ch = c;
+          automatic bit half = 1'(sub);
+          row_miss_reads(ch, half, window_end);
+        join_none
+    cycles(100);
+    refresh_window_open();
+    cycles(5 * longest_interval + 600);
+    refresh_window_check("row-miss reads");
+    wait (cycle >= window_end);
+    drain(6000, "row-miss reads");
+    finish_test();
+  endtask
+
   // SELF-REFRESH
   task automatic wait_stopped(bit [3:0] mask, int limit);
     wait_status(TOP_STATUS, {24'h0, mask, 4'h0}, {24'h0, mask, 4'h0}, limit, "channel clock stopped");
@@ -2199,6 +2279,7 @@ module tb_thelxinoe_mc;
       "reset_ahb":    test_reset_ahb();
       "registers":    test_registers();
       "timing":       test_timing();
+      "refresh":      test_refresh();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_test();
