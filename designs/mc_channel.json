@@ -64,7 +64,9 @@
       "+test=self_refresh",
       "+test=reset_mc",
       "+test=reset_ahb",
-      "+test=registers"
+      "+test=registers",
+      "+test=timing",
+      "+test=refresh"
     ]
   },
   "spec": "doc/specification.rst",

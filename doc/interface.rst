@@ -582,6 +582,7 @@ The reset values fit DDR5-3600 (tCK 0.556 ns) with 16 Gb x4 devices.
 
 Refresh is counted per subchannel.
 At most four refreshes are postponed, and a fifth owed refresh blocks new activates on that subchannel until it has been issued.
+The subchannel then closes its banks as soon as their timings allow, and ``REFab`` follows within 8 cycles of ``T_RP`` after the last bank could close.
 Before ``REFab`` and ``SRE`` every bank of the subchannel is closed with ``PREab``.
 The DRAM is in self-refresh from ``SRE`` until ``SRX``, and ``mc_clk`` to the partition may stop from 8 cycles after ``SRE``.
 

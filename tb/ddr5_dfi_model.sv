@@ -59,6 +59,11 @@ module ddr5_dfi_model
   bit           refresh_late [2] = '{default: 0};
   int           mr0 [2] = '{default: 0};
 
+  // owed refreshes, counted from the end of initialization
+  longint       owed_start = 0;
+  longint       refreshes_since_start [2] = '{default: 0};
+  bit           owed_late [2] = '{default: 0};
+
   // reset and PHY init
   longint       reset_high_at = 0;
   int           init_wait = 0;
@@ -90,6 +95,41 @@ module ddr5_dfi_model
   // the fifth owed refresh blocks activates (tWR, tRP and a write burst still in flight).
   function automatic longint refresh_gap_max();
     return 5 * timing[CHANNEL].refi + timing[CHANNEL].wr + timing[CHANNEL].rp + 24;
+  endfunction
+
+  // Once a fifth refresh is owed, the subchannel is closed and refreshed as fast as the
+  // programmed timings let it. Allow a cycle per interval for a count that takes both ends
+  // of each interval, and eight cycles of command pipeline at each end of the closing.
+  function automatic void check_owed_refresh(int sub);
+    int     refi = timing[CHANNEL].refi;
+    longint fifth_due;
+    longint closed_at;
+    longint deadline;
+    if (!refresh_owed_check || owed_late[sub] || state[sub] != ACTIVE || refi == 0)
+      return;
+    fifth_due = owed_start + (refreshes_since_start[sub] + 5) * refi;
+    if (cycle < fifth_due)
+      return;
+    closed_at = fifth_due + refreshes_since_start[sub] + 5 + 8;
+    if (last_ref[sub] != NEVER && last_ref[sub] + timing[CHANNEL].rfc > closed_at)
+      closed_at = last_ref[sub] + timing[CHANNEL].rfc;
+    for (int b = 0; b < 32; b++)
+      if (bank_open[sub][b]) begin
+        if (last_act[sub][b] + timing[CHANNEL].ras > closed_at)
+          closed_at = last_act[sub][b] + timing[CHANNEL].ras;
+        if (last_rd_bank[sub][b] + timing[CHANNEL].rtp > closed_at)
+          closed_at = last_rd_bank[sub][b] + timing[CHANNEL].rtp;
+        if (last_wr_bank[sub][b] + timing[CHANNEL].wr > closed_at)
+          closed_at = last_wr_bank[sub][b] + timing[CHANNEL].wr;
+      end else if (last_pre[sub][b] != NEVER && last_pre[sub][b] > closed_at) begin
+        closed_at = last_pre[sub][b];
+      end
+    deadline = closed_at + timing[CHANNEL].rp + 8;
+    if (cycle > deadline) begin
+      owed_late[sub] = 1;
+      fail($sformatf("%s fifth owed refresh due at cycle %0d, no REFab by cycle %0d (banks closed at %0d, tRP %0d)",
+                     where(sub), fifth_due, cycle, closed_at, timing[CHANNEL].rp));
+    end
   endfunction
 
   function automatic string where(int sub);
@@ -300,6 +340,9 @@ module ddr5_dfi_model
           if (state[sub] == WAIT_MR0) begin
             state[sub] = ACTIVE;
             refresh_base[sub] = cycle + 16;
+            owed_start = cycle + 16;
+            refreshes_since_start = '{default: 0};
+            owed_late = '{default: 0};
           end
           dram_read_latency[CHANNEL] = mr0[sub] - 1;
           dram_ready[CHANNEL] = (state[0] == ACTIVE && state[1] == ACTIVE);
@@ -337,6 +380,7 @@ module ddr5_dfi_model
         last_ref[sub] = cycle;
         refresh_base[sub] = cycle;
         refresh_late[sub] = 0;
+        refreshes_since_start[sub]++;
         dram_refresh_count[CHANNEL]++;
       end
 
@@ -347,6 +391,7 @@ module ddr5_dfi_model
           fail($sformatf("%s SRE %0d cycles after the last port transfer, SR_IDLE %0d", where(sub),
                          cycle - port_last_active[CHANNEL], sr_idle_value));
         state[sub] = SELF_REFRESH;
+        owed_late[sub] = 1;
         if (sub == 0)
           dram_sr_entries[CHANNEL]++;
         note($sformatf("%s SRE", where(sub)));
@@ -541,6 +586,7 @@ module ddr5_dfi_model
           write_data(s, dfi_wrdata_en_p0[s], dfi_wrdata_en_p1[s], dfi_wrdata_p0[80*s +: 80], dfi_wrdata_p1[80*s +: 80]);
           read_enable(s, dfi_rddata_en_p0[s], dfi_rddata_en_p1[s]);
         end
+        check_owed_refresh(s);
         if (state[s] == ACTIVE && !refresh_late[s] && cycle - refresh_base[s] > refresh_gap_max()) begin
           refresh_late[s] = 1;
           fail($sformatf("%s no refresh for %0d cycles", where(s), cycle - refresh_base[s]));

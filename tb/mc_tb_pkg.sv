@@ -183,6 +183,7 @@ package mc_tb_pkg;
   longint    dram_refresh_count [CHANNELS] = '{default: 0};
   longint    refresh_stretch_start [CHANNELS][2] = '{default: '{default: 0}};    // last REFab, or where a window opened
   longint    refresh_stretch_longest [CHANNELS][2] = '{default: '{default: 0}};
+  bit        refresh_owed_check = 0;     // REFab due as soon as a fifth refresh is owed
   longint    dram_ctrlupd_count [CHANNELS] = '{default: 0};
   longint    dram_phyupd_count [CHANNELS] = '{default: 0};
   longint    dram_sr_entries [CHANNELS] = '{default: 0};

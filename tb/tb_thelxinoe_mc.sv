@@ -975,6 +975,34 @@ module tb_thelxinoe_mc;
     end
   endtask
 
+  // Reads that wait on one busy bank fill the queue ahead of a read of an owned line, so the
+  // owner is looked up in every entry of the core read and I/O queues.
+  task automatic queued_directed_snoops(int c);
+    for (int depth = 0; depth < 4; depth++)
+      for (int io = 0; io < 2; io++) begin
+        bit [28:0] addr = owner_line(60 + depth);
+        longint snoops_before;
+        longint broadcasts_before;
+        void'(send_rdo(c, addr, 6'(20 + depth)));
+        wait_owned(c, addr, 2000);
+        wait_empty(c, 3000);
+        snoops_before = snoops_seen[c];
+        broadcasts_before = broadcasts_seen[c];
+        for (int k = 0; k < depth; k++) begin
+          bit [28:0] miss = {16'(12000 + 8 * depth + 2 * k + io), 2'd3, 7'(k), 3'd7, 1'b0};
+          send(c, io ? OP_IORD : OP_RD, miss, io ? 6'(40 + k) : 6'(30 + k));
+        end
+        send(c, io ? OP_IORD : OP_RD, addr, io ? 6'(42) : 6'(34));
+        wait_empty(c, 3000);
+        if (snoops_seen[c] - snoops_before != 1)
+          fail($sformatf("ch%0d %s of owned addr=0x%07h behind %0d queued reads: %0d snoops, expected 1",
+                         c, io ? "IORD" : "RD", addr, depth, snoops_seen[c] - snoops_before));
+        else if (broadcasts_seen[c] != broadcasts_before)
+          fail($sformatf("ch%0d %s of owned addr=0x%07h behind %0d queued reads: broadcast snoop, the cache holds the owner",
+                         c, io ? "IORD" : "RD", addr, depth));
+      end
+  endtask
+
   // Newer owners in the same cache set push a target out, so only the DRAM copy of its bit remains.
   task automatic evicted_owners(int c);
     bit [28:0] targets[8];
@@ -1146,6 +1174,14 @@ module tb_thelxinoe_mc;
       directed_snoops(1);
       directed_snoops(2);
       directed_snoops(3);
+    join
+
+    case_name("directed_snoop_behind_queued_reads");
+    fork
+      queued_directed_snoops(0);
+      queued_directed_snoops(1);
+      queued_directed_snoops(2);
+      queued_directed_snoops(3);
     join
 
     case_name("eviction_every_channel");
@@ -1711,6 +1747,17 @@ module tb_thelxinoe_mc;
         end
   endtask
 
+  // Reads to the four banks of one bank group wait together, so each activate after the
+  // first is held by tRRD_L or tFAW alone.
+  task automatic group_activates(int c);
+    for (int sub = 0; sub < 2; sub++)
+      for (int group = 0; group < 8; group++)
+        for (int bank = 0; bank < 4; bank++) begin
+          bit [28:0] addr = {16'($urandom_range(4095, 0)), 2'(bank), 7'($urandom), 3'(group), 1'(sub)};
+          send(c, OP_RD, addr, 6'(1 + bank));
+        end
+  endtask
+
   // Reads for ownership, reads and writes over four rows of four banks, so write-backs and
   // replays from the return slots meet rows that other requests have closed.
   task automatic few_bank_traffic(int c);
@@ -1731,7 +1778,7 @@ module tb_thelxinoe_mc;
   task automatic test_timing();
     mix_t mix = '{rd_owner: 4, shared: 2, wr: 30, iord: 3, iowr: 2};
     bit [31:0] timing0[CHANNELS] = '{32'h09221211, 32'h0A2A1412, 32'h081F1010, 32'h0C302418};
-    bit [31:0] timing1[CHANNELS] = '{32'h1C968530, 32'h20C5B62D, 32'h14746433, 32'h28F8E73A};
+    bit [31:0] timing1[CHANNELS] = '{32'h1C968530, 32'h20C5B62D, 32'h14746433, 32'h28F8EC3A};
     bit [31:0] timing2[CHANNELS] = '{32'h0D0E081E, 32'h0D0E0A21, 32'h0D0E071C, 32'h0D0E0C24};
     power_on();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1743,7 +1790,12 @@ module tb_thelxinoe_mc;
 
     for (int c = 0; c < CHANNELS; c++)
       group_bursts(c);
-    drain(12000, "bank-group bursts");
+    drain(16000, "bank-group bursts");
+
+    case_name("activates_in_one_group");
+    for (int c = 0; c < CHANNELS; c++)
+      group_activates(c);
+    drain(6000, "activates in one bank group");
 
     case_name("ownership_in_few_banks");
     for (int c = 0; c < CHANNELS; c++)
@@ -1801,10 +1853,11 @@ module tb_thelxinoe_mc;
   endfunction
 
   // Core reads go to subchannel 0 and I/O reads to subchannel 1, so a refresh that stalls one
-  // subchannel cannot fill the other's queue. Each read misses the open row of bank 0.
+  // subchannel cannot fill the other's queue. Each read misses the open row of bank 0 of
+  // its bank group.
   task automatic row_miss_reads(int c, bit sub, longint window_end);
     for (int i = 0; cycle < window_end; i++) begin
-      bit [28:0] addr = {16'($urandom_range(4095, 0)), 2'd0, 7'($urandom), 3'd0, sub};
+      bit [28:0] addr = {16'($urandom_range(4095, 0)), 2'd0, 7'($urandom), 3'(i), sub};
       while (queued_for(c, sub) >= 6)
         cycles(1);
       if (sub)
@@ -1826,6 +1879,7 @@ module tb_thelxinoe_mc;
     power_on();
     for (int c = 0; c < CHANNELS; c++)
       reg_write(part(c, TIMING4), 32'(interval[c]));
+    refresh_owed_check = 1;
     init_channels(4'hF);
 
     for (int c = 0; c < CHANNELS; c++)
@@ -2249,7 +2303,8 @@ module tb_thelxinoe_mc;
     case (test_name)
       "workload":      watchdog_cycles = 30000;
       "self_refresh":  watchdog_cycles = 40000;
-      "ownership":     watchdog_cycles = 60000;
+      "ownership":     watchdog_cycles = 70000;
+      "timing":        watchdog_cycles = 50000;
       default:         watchdog_cycles = 40000;
     endcase
 
