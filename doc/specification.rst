@@ -618,4 +618,6 @@ Beyond the testbench we run a scan shift simulation through every chain, a short
 Status
 ------
 
-RTL freeze: not yet declared.
+The RTL is frozen at commit e103fe4, the last commit that changed ``rtl/``.
+Both levels went through layout and a whole sign-off run on it.
+A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
