@@ -31,3 +31,4 @@ mc_channel_route_6,mc_channel,5_1_grt,,,,412,,,,516b9c3,layer adjustments M2 0.4
 mc_channel_route_7,mc_channel,5_1_grt,-0.0265,-0.0367,-0.0037,0,,,,2ff4fbd,layer adjustments M2 0.35 M3 0.30 M4/M5 0.15; no overflow after 10 extra rounds; 61 HB hold cells by the new loop
 mc_channel_route_7,mc_channel,6_final,-0.0991,-4.0909,-0.0022,,15098,14948,,1681a2b,two router passes (95 min; 32.7 GB); flow's own extraction; 68 nets renamed apart from instances
 thelxinoe_mc_route_2,thelxinoe_mc,5_1_grt,0.0065,0.0,0.0060,0,,,,3342b4c,scan_mode nets repaired after the tree (81 buffers in 22 nets); views of partition route 5 global route
+thelxinoe_mc_route_3,thelxinoe_mc,5_1_grt,0.0094,0.0,0.0060,0,,,,9cdcdfc,partition views of route 7 final; hclk port buffer; shift balance 43 delay buffers; SRAM leads aimed at the routed layout; 730 hold buffers at global route

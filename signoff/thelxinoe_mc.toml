@@ -69,12 +69,6 @@ modes = ["func"]
 reason = "outside resets, released through the reset synchronizers"
 
 [[crossing]]
-scheme = "other"
-from = ["mc_rst_n", "hresetn"]
-modes = ["shift"]
-reason = "outside resets, held inactive by the tester while the chains shift"
-
-[[crossing]]
 scheme = "static"
 from = ["scan_in"]
 to = ["u_ch*.scan_in"]
