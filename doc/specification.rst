@@ -619,5 +619,5 @@ Status
 ------
 
 The RTL is frozen at commit e103fe4, the last commit that changed ``rtl/``.
-Both levels went through layout and a whole sign-off run on it.
+Both levels went through layout and sign-off on it.
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit.

@@ -72,13 +72,14 @@ TOP_VIEW_FILES = $(TOP_VIEWS)/mc_channel.lef \
   $(addprefix $(TOP_VIEWS)/mc_channel_,slow.lib fast.lib typical.lib)
 
 # Stage inputs, each stage counting those before it
-# Synthesis reads the partition's interface alone, and floorplan and placement
-# its abstract. Its timing views enter from the clock tree on, so that the
-# routed partition's views restart the top at its tree.
+# The partition's abstract enters the database at synthesis (1_synth.odb), and
+# the floorplan keeps that master: route run 3 restarted at the floorplan on a
+# new abstract and was routed with the old one. Its timing views enter from
+# the clock tree on, so that new views alone restart the top at its tree.
 TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) \
   $(TOP_HERE)/flow/common/synth.tcl \
-  $(TOP_HERE)/constraints/thelxinoe_mc.func.sdc
-TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH_INPUTS) $(TOP_VIEWS)/mc_channel.lef \
+  $(TOP_HERE)/constraints/thelxinoe_mc.func.sdc $(TOP_VIEWS)/mc_channel.lef
+TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH_INPUTS) \
   $(TOP_HERE)/flow/thelxinoe_mc/die.tcl $(TOP_HERE)/flow/thelxinoe_mc/floorplan.tcl \
   $(TOP_HERE)/flow/thelxinoe_mc/scan_swap.tcl $(TOP_HERE)/flow/scripts/scan_swap.tcl \
   $(TOP_HERE)/flow/thelxinoe_mc/pdn.tcl

@@ -58,3 +58,99 @@ Global routing
      -
      -
      - 0
+
+Detailed routing
+----------------
+
+Three router passes on 8 threads took 108 minutes at a peak of 20.4 GB: 32,399 violations after the first (34 minutes), 3,290 after the second (42 minutes) and 2,344 after the third (23 minutes).
+The third pass removed less than a third of what was left, so more passes alone will not clear the layout.
+The picture in the README shows the rest along the north band's south edge, above the partitions' pins, and at the SRAMs' pin edges.
+The final stage renamed no net.
+
+Clock report and scan
+---------------------
+
+``make top-clock`` on the final databases of this run and route run 7, with the flow's SPEF:
+
+.. code-block:: none
+
+   func at slow
+     top registers   18866, arrival 456.0 to 534.9 ps, mean 499.0, own skew 78.9
+     partition tree  19105 registers, 292.4 to 344.0 ps behind ch_clk, skew 51.6
+     gate output spread 0.7 ps
+     insertion 543.1 ps, skew across the hierarchy 87.1 ps
+     SRAM u_wbuf1.u_low.u_macro: 26.0 ps ahead of its input registers
+   shift at slow
+     top registers   3972, arrival 853.3 to 908.2 ps, mean 887.6, own skew 54.9
+   CLOCK REPORT FAIL
+
+Every target but the SRAM lead is met.
+The leads at SS are 26.0 to 55.3 ps: the six SRAMs of channels 0 and 1 (``u_own0``, ``u_own1``, ``u_wbuf0``, ``u_wbuf1``) lie at 26.0 to 33.7 ps and miss the 40 ps floor, and the six of channels 2 and 3 at 41.7 to 55.3 ps.
+The tree stage had predicted 47.4 to 58.9 ps for all twelve, with one allowance of 60 ps for routing and extraction, which those of channels 0 and 1 fell short of by about 20 ps.
+Run 2 had 83.3 to 130.8 ps, all over the 60 ps ceiling.
+
+``make scan-shift-top`` on the final netlist passes: 4 chains, 18,965 flops.
+
+Flat timing
+-----------
+
+``make flat-timing`` on sign-off's netlists and parasitics of both levels (this run's top, route run 7's partition):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - -92.1 ps (528 endpoints, ``u_ch2/u_wr_path.fetched``, the partition's own miss)
+     - +0.3 ps
+   * - func, FF
+     - +312.4 ps
+     - -13.3 ps (290 endpoints, top input ports such as ``ms3_wdat_data`` into ``u_wbuf3``)
+   * - shift, SS
+     - +5,949.9 ps
+     - -474.2 ps (91 endpoints)
+   * - shift, FF
+     - +6,133.1 ps
+     - -269.8 ps (490 endpoints)
+
+Against run 2's layout, functional hold at FF went from -49.9 ps (591 endpoints, partition outputs into ``u_port*.event_addr``) to -13.3 ps, since the top now has the views of the routed partition.
+The shift misses have one cause, which the sign-off's hold report shows (below).
+
+Sign-off
+--------
+
+``signoff run signoff/thelxinoe_mc.toml --record -j 4`` started on this run's final database at 01:45 on commit feab995, after a first start had failed crossings on a [[crossing]] entry that named the resets in shift mode, where the SDC now holds them constant.
+At 03:13 it was still in drc, at 107 of its 366 windows, with rtl and mutants not yet reported, so it has recorded no figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict so far
+     - Checks
+   * - PASS
+     - lock, placement, structure, design, crossings, equiv, grid, parasitics, corners, coverage, power, bench (17 items), gatesim (24 items), exceptions, constrained, sdc
+   * - OPEN (listed)
+     - size, electrical (11 slew pins at SS), slack, lvs (77 shorts), macros, routing (27 of 31 items)
+   * - FAIL
+     - clocks (73 clock pins over 60 ps at TT), ir (both rails pass, 1.50% and 1.46%, and only the pending row's removal is asked)
+
+.. code-block:: none
+
+   fail hold/shift/SS: -0.47422 ns (at least 0), u_ahb_slave.ahb_hrdata[0]$_DFFE_PP_/QN to u_ahb_slave.request_wdata[13]$_DFFE_PP_/SI; 89 of 43166 endpoints miss
+   fail hold/func/FF: -0.009503 ns (at least 0), u_port1.port_slot[2]$_DFF_P_/QN to u_port1.req_slot[2]$_DFF_P_/D; 2 of 43088 endpoints miss
+   fail lef/mc_channel: 11 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+   fail slew/func/TT: 164.48 ps (at most 60), u_ahb_slave.ahb_hrdata[28]$_DFFE_PP_/CLK; 73 of 18969 pins over
+
+Against run 2, functional hold at FF went from -38.9 ps (65 endpoints) to -9.5 ps (2), shift recovery from -2.79 ns to none, hclk's port buffer passes, and VSS drop is judged and passes.
+
+Two causes remain that a rerun from the tree must fix:
+
+- The tree builder cloned ``hclk``'s root mux and the clock gate ``_105760_`` (``clone_1__105715_``, ``clone_1__105760_``).
+  The clone's scan leg comes straight from the ``scan_clk`` gate, without the shift-mode delay buffers, and the cloned gate drives its 31 registers with no tree (197 ps of slew at SS).
+  In shift mode those registers are clocked at 0.33 ns and the rest of the ``hclk`` chain at 1.02 ns, which gives the shift hold (-474 ps on a chain hop), the ahb output hold (-192 ps) and the clock-pin slew.
+- The database took the partition's abstract at synthesis, in ``1_synth.odb``, and this run restarted at the floorplan, so the top was routed with the older abstract (obstructions from 0.72 um) while the merged GDS has the final one (from 0.097 um).
+  Synthesis now counts the abstract among its inputs.
+
+Not done in this run: an ECO for the 11 slew pins and the two functional hold endpoints, and any change to the SRAM allowance.

@@ -8,67 +8,80 @@ The top, `thelxinoe_mc`, holds the four mesh-stop port pairs, the write buffers 
 
 ![Partition after detailed routing](doc/images/mc_channel_route.png)
 
-The pictures are the top and the partition after detailed routing, in runs thelxinoe_mc_route_2 and mc_channel_route_7, as the flow's final report draws them. The top shows the four partitions in the south row around the PLL keep-out, and the SRAM groups with the top's logic in the north band. The white crosses are the routers' remaining violations: 3,437 at the top, in the north band and at the partitions' north edges, and 15,098 in the partition, over the dense register arrays in its west half.
+The pictures are the top after detailed routing in run thelxinoe_mc_route_3 and the partition in run mc_channel_route_7, as the flow's final report draws them. The top shows the four partitions in the south row around the PLL keep-out, and the SRAM groups with the top's logic in the north band. The white crosses are the routers' remaining violations: 2,344 at the top after three passes, along the north band's south edge and at the SRAMs' pin edges, and 15,098 in the partition after two, over the dense register arrays in its west half.
 
 ## Status
 
-**Not signed off.** Both levels have been through detailed routing to a final database and GDS once, in runs mc_channel_route_7 and thelxinoe_mc_route_2. The router was stopped after two passes at each level, so both layouts still carry routing violations, and the sign-off runs below fail on them. Figures come from commit 2ff4fbd for the partition's global and detailed routing and 3342b4c for the top's tree and global routing, unless a row names another. The RTL has not changed since e103fe4.
+**Not signed off.** Both levels have a detailed-routed final database and GDS. The partition has a whole recorded `signoff run` in both modes at the slow, typical and fast corners; the top's whole run had judged every check but drc, rtl and mutants when this status was written. Neither level gives SIGNOFF PASS: the routers were stopped with violations left, and timing, clocks and the top's size miss as listed below and in `signoff/pending`.
 
-Sign-off ran on the final databases of commit 1681a2b, with `signoff run NAME.toml --record`.
+The RTL is frozen at e103fe4, the last commit that changed `rtl/`. Later RTL changes need a reason from a report, a review or a failing test.
 
-- `mc_channel`: the whole run was stopped twice by the machine's out-of-memory killer, after 9 and 59 minutes, while the top's router and then the top's sign-off shared the 47 GB. By then these checks had reported. Passed: lock, placement, size, structure, design, crossings, grid, equiv, parasitics, corners, power, bench, coverage and ir. Failed: lvs (550 shorts), routing (24 of 28 rule items), slack (setup -99.1 ps at SS, hold -16.4 ps at FF) and electrical (169 pins over the slew limit at SS). The first start had failed structure on 28 unread inputs, the spare read-data lanes, which are now listed. Not reached: drc, gatesim, rtl, clocks, sdc, constrained, exceptions, mutants and the project checks (levels, goals, record); a run of those alone with `--only` was stopped by the same limit.
-- `thelxinoe_mc`: the whole run (`-j 3`) was still running when these figures were written, 75 minutes in, and had reported these checks. Passed: lock, placement, design, equiv, grid, parasitics, corners, coverage, power, bench and gatesim (the bench on the synthesized and final netlists). Open: size (62,213 cells against 54,000, on the pending list). Failed: structure (160 constant DFI outputs and `ahb_htrans[0]`, now listed with the specification's reasons), crossings (`scan_in` into the partitions in func mode, now listed as static), lvs (111 shorts), electrical (9 slew pins, no port buffer on `hclk`), slack (functional hold -38.9 ps at FF, shift-mode hold, recovery and output hold) macros (the partition's final LEF differs from the one the top was routed with) and routing (26 of 30 rule items). ir could not judge VSS, because the bump file predated the floorplan; VDD dropped 1.67%. Not reported by then: drc, rtl, mutants, clocks, sdc, constrained, exceptions and the project checks.
+Runs and commits behind the figures:
+
+- partition layout: run mc_channel_route_7 (global and detailed routing on 2ff4fbd, final stage on 1681a2b)
+- top layout: run thelxinoe_mc_route_3 (tree and global routing on 9cdcdfc, detailed routing and final stage on 6e8cf8b)
+- partition sign-off: `signoff run signoff/mc_channel.toml --record -j 4` on 6028c52, 62 minutes; its mutants check again on 26c10ac with the bench that catches four more
+- top sign-off: `signoff run signoff/thelxinoe_mc.toml --record -j 4` on feab995
+- own checks on the final databases of both runs, at feab995
+
+Sign-off verdicts:
+
+- `mc_channel` (whole run, SIGNOFF FAIL): 18 checks pass (lock, placement, size, structure, grid, crossings, design, equiv, parasitics, corners, bench, coverage, power, ir, exceptions, constrained, sdc, gatesim). Open on the pending list: lvs (550 shorts), routing (24 of 28 rule items), slack and electrical (169 slew pins at SS). Failed: clocks (13 clock pins over 60 ps at TT), drc (8 rule items in the west half), rtl (register names that synthesis changed, below) and mutants (22 of 30 and 11 of 20, since met with four more bench checks). The pending list now holds a row for each of these but mutants.
+- `thelxinoe_mc` (whole run started at 01:45 on feab995, still in drc at 107 of its 366 windows when this status was written, with rtl and mutants not yet reported): passed so far are lock, placement, structure, design, crossings, equiv, grid, parasitics, corners, coverage, power, bench, gatesim, exceptions, constrained and sdc. Open: size, electrical (11 slew pins at SS; `hclk`'s port buffer now passes), slack, lvs (77 shorts), macros (the older partition abstract, below) and routing (27 of 31 items). Failed: clocks (73 clock pins over 60 ps at TT, behind the cloned gate below) and ir, whose only failing item asks to remove its pending row, since both rails now pass (1.50% on VDD and 1.46% on VSS in the check's own log). It has not recorded its figures yet, so `runs/signoff.csv` holds only the partition's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, routed and extracted by the flow, partition | positive | -99.1 ps (161 endpoints, TNS -4.09 ns), on `u_wr_path.fetched` behind a 36 fF wire | run mc_channel_route_7, final report |
-| Hold at FF, routed and extracted by the flow, partition | positive | -2.2 ps (7 endpoints); +5.3 ps at SS | run mc_channel_route_7, final report |
-| Setup and hold on global routes, partition | positive | -26.5 ps at SS (2 endpoints), -3.7 ps hold at FF (25 endpoints) | run mc_channel_route_7 |
-| Setup and hold on global routes, top | positive | +6.5 ps and +6.0 ps at the end of repair | run thelxinoe_mc_route_2 |
-| Router violations after two passes | none | partition 15,098; top 3,437 | runs mc_channel_route_7 and thelxinoe_mc_route_2 |
-| `mc_clk` insertion delay | at most 600 ps | 554.9 ps at SS, 379.1 ps at FF | `make top-clock` on the final databases and SPEF of thelxinoe_mc_route_2 and mc_channel_route_7 |
+| Setup at SS, partition | positive | -99.1 ps (155 of 38,320 endpoints), on `u_wr_path.fetched` behind a 36 fF wire; output setup -31.0 ps on `ret_data` | sign-off of mc_channel on 6028c52 |
+| Hold at FF, partition | positive | -16.4 ps (263 endpoints, `own_owner` and other top-side inputs) | sign-off of mc_channel on 6028c52 |
+| Setup at SS, top | positive | passes in both modes | sign-off of thelxinoe_mc on feab995 |
+| Hold, top | positive | func -9.5 ps at FF (2 endpoints), -0.9 ps at TT (1); shift -474 ps at SS (89 endpoints) and ahb output hold -192 ps | sign-off of thelxinoe_mc on feab995 |
+| Router violations | none | partition 15,098 after two passes; top 2,344 after three | runs mc_channel_route_7 and thelxinoe_mc_route_3 |
+| `mc_clk` insertion delay | at most 600 ps | 543.1 ps at SS, 362.1 ps at FF | `make top-clock` on both final databases with the flow's SPEF |
 | Skew within a partition | 80 ps | 51.6 ps at SS, 47.5 ps at FF | `make top-clock`, same databases |
-| Skew across the hierarchy | 100 ps | 87.7 ps at SS, 66.4 ps at FF | `make top-clock`, same databases |
-| Regional gate outputs | within 25 ps | 0.7 ps at SS and FF | `make top-clock`, same databases |
-| Gate-enable slack, both modes and corners | positive | setup +495.5 ps, hold +237.1 ps worst | `make top-clock`, same databases |
-| SRAM clock ahead of its input registers | 40 to 60 ps | 83.3 to 130.8 ps at SS, all twelve over 60 ps (missed); 25.5 to 59.7 ps in the tree stage's estimate | `make top-clock`, same databases |
-| Partition utilization at start | 58% | 57.9% (66% after routing) | `make check-targets` on the final databases of this pass; final report of route run 7 |
-| Top channels | at most 12 um | 11.95 um | `make check-targets`, same databases |
-| SLVT share | at most 25% | partition 10.4%, top 5.9% (final databases) | `make check-targets`, same databases; its IR row fails until both sign-off reports exist |
-| Static IR drop, top + partition | 2.5% (2.0 + 0.5) | partition 0.21% (VDD) and 0.24% (VSS), top 1.67% (VDD), VDD summed 1.88%; the top's VSS not judged (a bump feed point lay outside the die) | sign-off `ir` of both levels on 1681a2b |
-| Throughput, worst channel | at most 2.0 cycles per line | 10.18 cycles per line | testbench `+test=workload`, `make signoff-function` on dc758dc |
-| Coverage, lines and branches | 90% | 99.9% of lines | `make signoff-function` on dc758dc |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | `make signoff-function` on dc758dc |
+| Skew across the hierarchy | 100 ps | 87.1 ps at SS, 61.3 ps at FF | `make top-clock`, same databases |
+| Regional gate outputs | within 25 ps | 0.7 ps at SS, 0.6 ps at FF | `make top-clock`, same databases |
+| Gate-enable slack, both modes and corners | positive | all positive, hold +236.3 ps worst | `make top-clock`, same databases |
+| SRAM clock ahead of its input registers | 40 to 60 ps | 26.0 to 55.3 ps at SS, six SRAMs under 40 ps (missed); 47.4 to 58.9 ps in the tree stage's prediction | `make top-clock`, same databases |
+| Flat timing across the hierarchy | positive | func: setup -92.1 ps at SS (528 endpoints, the partition's own `u_wr_path.fetched`), hold -13.3 ps at FF (290 endpoints, top input ports into `u_wbuf*` and `u_port*`); shift: hold -474.2 ps at SS (91 endpoints) and -269.8 ps at FF (490), from the cloned `hclk` root mux, and shift setup passes | `make flat-timing` on feab995 |
+| Partition utilization at start | 58% | 57.9% (66% after routing) | `make check-targets`; final report of route run 7 |
+| Top channels | at most 12 um | 11.95 um | `make check-targets` |
+| SLVT share | at most 25% | partition 10.4%, top 5.9% | `make check-targets` on the final databases |
+| Static IR drop, top + partition | 2.5% (2.0 + 0.5) | partition 0.21% (VDD) and 0.24% (VSS); top 1.50% (VDD) and 1.46% (VSS) from the ir check's log; summed 1.71% and 1.70% | sign-off `ir` of both levels; `make check-targets` reads both reports and fails until the top's exists |
+| Throughput, worst channel | at most 2.0 cycles per line | 10.18 cycles per line | testbench `+test=workload`, sign-off of mc_channel on 6028c52 |
+| Coverage, lines and branches | 90% | 99.9% of lines and 98.9% of branches | sign-off `coverage` of mc_channel on 6028c52; the top's passes on feab995 |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 26 of 30 and 14 of 20 | `signoff run signoff/mc_channel.toml --only mutants` on 26c10ac |
+| Mutants caught, top | 26 of 30, 14 of 20 | 25 of 30 and 14 of 20 | `signoff run --only bench,mutants` on a460aa2 with `+test=refresh` |
 | Ownership result to its queue entry | within 8 cycles | 4 cycles by construction | Specification, Ownership pipeline |
-| Synthesized size, partition | 78,000 cells (1.5 x 52,000) | 72,869 logic cells, 79,793 in all (sign-off `size` passes) | `signoff run` of mc_channel on 1681a2b |
-| Synthesized size, top | 54,000 cells (1.5 x 36,000) | 62,213 cells, buffers and ties aside, over the ceiling | `signoff run` of thelxinoe_mc on 1681a2b |
+| Synthesized size, partition | 78,000 cells (1.5 x 52,000) | 79,793 in all, 72,869 logic cells (sign-off `size` passes) | sign-off of mc_channel on 6028c52 |
+| Synthesized size, top | 54,000 cells (1.5 x 36,000) | 62,213 cells, buffers and ties aside, over the ceiling | sign-off of thelxinoe_mc on feab995 |
 
 Closed:
 
 - specification, interface, protocol models, review table and reference model (doc/, model/)
-- full RTL of both levels, unchanged since e103fe4, and the top-level testbench with eleven runs that all pass
-- coverage of lines and branches (99.9% of lines, sign-off `coverage` passes, in CI), and the four-state X check (`make xcheck`)
+- full RTL of both levels, frozen at e103fe4, and the top-level testbench with twelve runs that all pass
+- coverage of lines and branches in CI, and the four-state X check (`make xcheck`)
 - both flows on a designed floorplan, with scan chains swapped and stitched by our own scripts, pin registers at their pins, and gated clock groups balanced by our own tree hooks
-- both levels through detailed routing to a final database and GDS, the partition's GDS merged into the top's (runs mc_channel_route_7 and thelxinoe_mc_route_2)
-- the top's own trunk, regional gates, gate and tap balance, and tree
-- `make signoff`, which rebuilds both levels to GDS and runs sign-off and the own checks (not yet run through in one piece)
-- flat timing across the hierarchy as a script (`make flat-timing`), seen to fail on its bad inputs
-- scan shift of both final netlists (`make scan-shift`, `make scan-shift-top` on 1c76bee): every chain returns its pattern, 4 chains and 19,105 flops in the partition, 4 chains and 18,965 flops at the top
-- clock targets on the routed databases: insertion, skew within the partition and across the hierarchy, regional gate outputs and gate-enable slacks (`make top-clock`); the SRAM lead is still open
+- both levels through detailed routing to a final database and GDS, the partition's GDS merged into the top's
+- the partition's whole sign-off run in both modes, recorded in `runs/signoff.csv` and its run record
+- the top's own trunk, regional gates, gate and tap balance, tree, `hclk` port buffer and shift-mode balance of `hclk` against `mc_clk`
+- clock targets on the routed databases except the SRAM lead: insertion, skew within the partition and across the hierarchy, regional gate outputs and gate-enable slacks (`make top-clock`)
+- scan shift of both final netlists: every chain returns its pattern, 4 chains and 19,105 flops in the partition, 4 chains and 18,965 flops at the top (`make scan-shift`, `make scan-shift-top`)
+- flat timing across the hierarchy as a script (`make flat-timing`), and the other own checks, each seen to fail on its bad inputs
+- the partition's mutants (26 of 30 and 14 of 20)
+- `make signoff`, which rebuilds both levels to GDS and runs sign-off and the own checks; it has not been run through in one piece, since each level was built and judged in its own steps
 
 Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
-- sign-off runs to the end at both levels: the partition's whole run needs the machine to itself (its main process alone reached 16 GB), and its drc, gatesim, rtl, clocks, sdc, constrained, exceptions and mutants have not run on this layout; the top's drc, rtl, mutants, clocks, sdc, constrained and exceptions had not reported when the session ended
-- detailed routing: 15,098 violations left in the partition and 3,437 at the top after two router passes, which sign-off's lvs and routing show as shorts and rule misses; the partition's violations gather over its dense register arrays
-- partition timing: setup -99.1 ps at SS on `u_wr_path.fetched` behind a 36 fF wire, output setup -31.0 ps on `ret_data`, hold -16.4 ps at FF on top-side inputs, and 169 slew misses, all for an ECO on the routed database
-- top timing: functional hold -38.9 ps at FF on partition outputs into `u_port*.event_addr`; in shift, hold on hclk-domain registers into mc_clk-domain ones (-535 ps), recovery from `mc_rst_n` (-2.79 ns) and output hold on `ahb_hresp`, which the shift constraints do not yet set apart; 9 slew misses, and no port buffer on `hclk`, whose root mux the tree builder cloned
-- SRAM clock lead: 83.3 to 130.8 ps on the routed databases against 40 to 60 ps; the trim in the tree stage (added after this pass) aims by the estimate, which read about 60 ps less
-- flat timing across the hierarchy (`make flat-timing` on 1f5b002, with sign-off's top netlist and SPEF and, for the partition, sign-off's netlist with the flow's SPEF, since the stopped run left none): func at SS setup -97.5 ps (530 endpoints, worst `u_cfg_sync.cfg_addr[5]` into `u_ch3/u_csr.offset[5]`) and hold -40.4 ps; func at FF hold -49.9 ps (591 endpoints, worst `u_ch1` `oev_addr[22]` into `u_port1.event_addr[22]`); shift at SS setup -2.80 ns (recovery from `mc_rst_n`) and hold -535.5 ps; shift at FF setup -2.48 ns and hold -393.7 ps
-- the static IR target: sign-off's ir gave the partition 0.21% on VDD and 0.24% on VSS and the top 1.67% on VDD, 1.88% summed; the top's VSS was not judged, because 32 feed points of the bump file, written from an earlier floorplan, lay outside the die (written again since); `make check-targets` reads both sign-off reports, and the partition's was not written
+- detailed routing at both levels, which lvs and routing show as shorts and rule misses and drc as rule items in the partition's west half; the partition's violations gather over its dense register arrays, so cell padding or lower density there comes before more router passes
+- the top was routed with the partition's older abstract: the database takes the partition's LEF at synthesis, and run 3 restarted at the floorplan, so the master kept the obstruction edge at 0.72 um where the final abstract has 0.097 um; synthesis now counts the abstract among its inputs
+- partition timing: setup on `u_wr_path.fetched`, output setup on `ret_data`, input hold, 169 slew pins and 13 clock pins over 60 ps at TT, all for an ECO on the routed database
+- the partition's `rtl` check: synthesis folds register arrays into wide words (`line_buffer`, 128 x 64, into 2 x 4,096) whose names collide with the RTL's elements, so the check pairs the wrong registers; mapping arrays to registers ahead of `synth` keeps the names, and takes effect at the next synthesis
+- the top's shift hold: the tree builder cloned `hclk`'s root mux and a clock gate, and the clone's 31 registers take `scan_clk` without the shift delay (0.33 ns against 1.02 ns)
+- the SRAM lead: six of twelve under 40 ps at SS, where the tree stage predicted 47 to 59 ps with a fixed 60 ps allowance for routing
 - throughput: 10.18 cycles per line against 2.0, limited by row misses whose activates hold the four queue entries; 2.0 is also the DRAM bus peak, which refresh alone (7.6%) puts out of reach over a window that contains a refresh
-- size of the top: 62,213 cells after synthesis (buffers and ties aside) against 54,000
-- mutants: 25 of 30 caught over all modules (26 needed) and 13 of 20 in control logic (14 needed); three survivors cannot be reached, five leave every output unchanged, and four change only behaviour that the specification leaves free
-- RTL freeze: not declared yet, because neither level has a whole sign-off run; the RTL has not changed since e103fe4, and no report of this pass called for a change
+- size of the top: 62,213 cells after synthesis against 54,000
+- the top's mutants: 25 of 30 over all modules against 26; two survivors cannot be reached, two leave every output unchanged, and one changes only when an idle subchannel refreshes, which the specification leaves free
+- the top's whole sign-off run to its end and its recorded figures, and then `make check-targets`, whose IR row reads both reports
 
 ## Tools
 
