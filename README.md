@@ -50,7 +50,7 @@ Sign-off verdicts:
 | Throughput, worst channel | at most 2.0 cycles per line | 10.18 cycles per line | testbench `+test=workload`, sign-off of mc_channel on 6028c52 |
 | Coverage, lines and branches | 90% | 99.9% of lines and 98.9% of branches | sign-off `coverage` of mc_channel on 6028c52; the top's passes on feab995 |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 26 of 30 and 14 of 20 | `signoff run signoff/mc_channel.toml --only mutants` on 26c10ac |
-| Mutants caught, top | 26 of 30, 14 of 20 | 25 of 30 and 14 of 20 | `signoff run --only bench,mutants` on a460aa2 with `+test=refresh` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 24 of 30 and 14 of 20 | CI's `signoff run --only ...,mutants` on 50ea1d2 (25 of 30 on a460aa2) |
 | Ownership result to its queue entry | within 8 cycles | 4 cycles by construction | Specification, Ownership pipeline |
 | Synthesized size, partition | 78,000 cells (1.5 x 52,000) | 79,793 in all, 72,869 logic cells (sign-off `size` passes) | sign-off of mc_channel on 6028c52 |
 | Synthesized size, top | 54,000 cells (1.5 x 36,000) | 62,213 cells, buffers and ties aside, over the ceiling | sign-off of thelxinoe_mc on feab995 |
@@ -80,7 +80,7 @@ Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 - the SRAM lead: six of twelve under 40 ps at SS, where the tree stage predicted 47 to 59 ps with a fixed 60 ps allowance for routing
 - throughput: 10.18 cycles per line against 2.0, limited by row misses whose activates hold the four queue entries; 2.0 is also the DRAM bus peak, which refresh alone (7.6%) puts out of reach over a window that contains a refresh
 - size of the top: 62,213 cells after synthesis against 54,000
-- the top's mutants: 25 of 30 over all modules against 26; two survivors cannot be reached, two leave every output unchanged, and one changes only when an idle subchannel refreshes, which the specification leaves free
+- the top's mutants: 24 of 30 over all modules against 26; two survivors cannot be reached, two leave every output unchanged, one changes only when an idle subchannel refreshes, which the specification leaves free, and 27 survives since the bench changes of 26c10ac and needs a better test
 - the top's whole sign-off run to its end and its recorded figures, and then `make check-targets`, whose IR row reads both reports
 
 ## Tools
