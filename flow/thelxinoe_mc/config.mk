@@ -122,10 +122,15 @@ export SRAM_CLOCK_EARLY_MIN = 40
 export SRAM_CLOCK_EARLY_MAX = 60
 export SRAM_CLOCK_EARLY_PS = 70
 export SRAM_CLOCK_TRIM_PS = 50
-# Lead that routing and extraction added over the tree stage's estimate in the
-# first routed pass (thelxinoe_mc_route_2): 83.3 to 130.8 ps in the clock
-# report against 25.5 to 59.7 ps in the tree stage, about 60 ps each
-export SRAM_CLOCK_ROUTED_PS = 60
+# Lead that routing and extraction add over the tree stage's estimate, by
+# half of the die. Route run 2 gained about 60 ps each (83.3 to 130.8 ps in
+# the clock report against 25.5 to 59.7 ps in the tree stage). In route run 3,
+# aimed with 60 ps, the tree stage read 47.4 to 58.9 ps and the clock report
+# at SS 26.0 to 34 ps for the six SRAMs of channels 0 and 1 in the west half
+# (21 ps less than predicted on average) and 41.7 to 55.3 ps for the east
+# half's six (0.1 ps more on average).
+export SRAM_CLOCK_ROUTED_WEST_PS = 39
+export SRAM_CLOCK_ROUTED_EAST_PS = 60
 export SRAM_CLOCK_DRIVER_CELL = BUFx8_ASAP7_75t_L
 # A partition's hold reads 4 to 6 ps worse in flat timing
 export HOLD_SLACK_MARGIN = 6

@@ -7,6 +7,79 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# TREE BUILDER CLONES
+# The tree builder clones clock gaters before it builds. In route run 3 it
+# cloned hclk's root mux (clone_1__105715_), whose copy took scan_clk without
+# the shift-mode delay below, and one of hclk's clock gates
+# (clone_1__105760_), whose copy drove 31 registers with no tree: -474 ps of
+# shift hold at SS and 164 ps of clock slew at TT in sign-off. Each clone's
+# loads go back to the cell it was copied from, and the clone is removed. A
+# clock gate that then drives registers directly gets one buffer of the
+# tree's own cell in front of them, at their centroid.
+set clones {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original_name]} {
+    lappend clones $inst $original_name
+  }
+}
+set clone_gates {}
+foreach {clone original_name} $clones {
+  set original [$block findInst $original_name]
+  if {$original eq "NULL"} {
+    utl::error FLW 1040 "[$clone getName] has no original $original_name"
+  }
+  if {[[$clone getMaster] getName] ne [[$original getMaster] getName] && \
+      [regsub {x[0-9p]+.*$} [[$clone getMaster] getName] ""] ne [regsub {x[0-9p]+.*$} [[$original getMaster] getName] ""]} {
+    utl::error FLW 1041 "[$clone getName] is a [[$clone getMaster] getName], $original_name a [[$original getMaster] getName]"
+  }
+  foreach iterm [$clone getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set target [[$original findITerm [[$iterm getMTerm] getName]] getNet]
+    if {$target eq "NULL" || [llength [$net getBTerms]]} {
+      utl::error FLW 1042 "Clone [$clone getName]: its output [$net getName] cannot join $original_name's"
+    }
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $clone} continue
+      $load disconnect
+      $load connect $target
+    }
+    $iterm disconnect
+    odb::dbNet_destroy $net
+  }
+  odb::dbInst_destroy $clone
+  if {[string match ICG* [[$original getMaster] getName]]} { lappend clone_gates $original }
+}
+set clone_buffers 0
+foreach gate [lsort -unique $clone_gates] {
+  set net [[$gate findITerm GCLK] getNet]
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {[llength $pins] < 2} continue
+  insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins $pins \
+    -location [list [expr {double($sum_x) / [llength $pins] / $dbu}] [expr {double($sum_y) / [llength $pins] / $dbu}]] \
+    -buffer_name clock_gate_buffer -net_name clock_gate_buffer_net
+  incr clone_buffers
+}
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]]} {
+    utl::error FLW 1043 "Clone [$inst getName] is left"
+  }
+}
+utl::info FLW 1039 [format "Tree builder clones: %d merged into their originals, %d gate outputs buffered" \
+  [expr {[llength $clones] / 2}] $clone_buffers]
+estimate_parasitics -placement
+
 # ARRIVALS
 # Mean of early and late rising arrival at one corner, in ps
 proc ::tree_arrival {pin_name} {
@@ -178,17 +251,28 @@ utl::info FLW 1033 [format "Gate groups: %d gates, %d delay buffers, %d at or af
   [tcl::mathfunc::min {*}[dict values $gate_before]] [tcl::mathfunc::max {*}[dict values $gate_before]]]
 
 # TAP DELAYS
+# The lead that routing and extraction add over this stage's estimate, by the
+# half of the die that an SRAM stands in
+proc ::sram_routed_ps {side} {
+  return $::env([string toupper "SRAM_CLOCK_ROUTED_${side}_PS"])
+}
+proc ::sram_side {inst} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set box [$inst getBBox]
+  return [expr {([$box xMin] + [$box xMax]) < ([$die xMin] + [$die xMax]) ? "west" : "east"}]
+}
 # Two rounds: the first with the nominal delay of a buffer, the second with
 # the delay that the first one measured
 # The SRAMs are brought SRAM_CLOCK_EARLY_PS ahead of the registers, because
-# they need about 50 ps of hold. The lead grows by SRAM_CLOCK_ROUTED_PS from
+# they need about 50 ps of hold. The lead grows by SRAM_CLOCK_ROUTED_*_PS from
 # this estimate to the routed and extracted layout, so the taps aim that much
 # less by the estimate.
 set taps {registers_west registers_east gates_west gates_east srams_west srams_east}
 foreach tap $taps {
   dict set nets $tap [[[$block findInst clock_$tap] findITerm Y] getNet]
   dict set before $tap [tap_mean [dict get $nets $tap]]
-  dict set targets $tap [expr {[string match srams* $tap] ? $target - $::env(SRAM_CLOCK_EARLY_PS) + $::env(SRAM_CLOCK_ROUTED_PS) : $target}]
+  dict set targets $tap [expr {[string match srams* $tap] ? $target - $::env(SRAM_CLOCK_EARLY_PS) + [sram_routed_ps [lindex [split $tap _] 1]] : $target}]
 }
 foreach tap $taps {
   set count [expr {max(0, round(([dict get $targets $tap] - [dict get $before $tap]) / $::env(TAP_DELAY_STEP_PS)))}]

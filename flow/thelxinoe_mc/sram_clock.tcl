@@ -81,9 +81,11 @@ proc ::sram_input_registers {inst} {
 # of its own driver. The taps aim above the window's middle, because the
 # input registers of the outer write buffers arrive about 20 ps before the
 # others (thelxinoe_mc_route_2), and only delay can be added here.
-# Each lead is the placement estimate plus SRAM_CLOCK_ROUTED_PS, the lead that
-# routing and extraction added in the first routed pass: the tree stage read
-# 25.5 to 59.7 ps, the clock report on the routed layout 83.3 to 130.8 ps.
+# Each lead is the placement estimate plus the lead that routing and
+# extraction add, by half of the die (SRAM_CLOCK_ROUTED_WEST_PS and _EAST_PS):
+# in route run 2 the tree stage read 25.5 to 59.7 ps and the clock report on
+# the routed layout 83.3 to 130.8 ps; in route run 3 the west half's SRAMs
+# gained about 39 ps and the east half's about 60.
 proc ::sram_early {name} {
   set block [ord::get_db_block]
   set arrivals {}
@@ -95,7 +97,7 @@ proc ::sram_early {name} {
     utl::error FLW 1022 "No clocked register drives SRAM $name"
   }
   return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [tree_arrival $name/clk] \
-    + $::env(SRAM_CLOCK_ROUTED_PS)}] [llength $arrivals]]
+    + [sram_routed_ps [sram_side [$block findInst $name]]]}] [llength $arrivals]]
 }
 
 # A delay buffer ahead of a driver gave less than the taps' step, so the trim
