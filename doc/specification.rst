@@ -609,7 +609,7 @@ Each partition is tested where it stands, inside the top.
    * - ``+test=registers``
      - every register, reset values, programming order and ``INIT_START``, register access with ``scan_mode`` selecting ``scan_clk``
    * - ``+test=timing``
-     - each channel programmed with its own slower timings, every DRAM command gap held to the programmed value
+     - each channel programmed with its own slower timings, every DRAM command gap held to the programmed value, a full release queue of row misses in even bank groups beside idle odd ones
    * - ``+test=refresh``
      - short refresh intervals under row-miss reads that keep each subchannel's queue filled, four intervals without REFab on every subchannel
 

@@ -1775,6 +1775,36 @@ module tb_thelxinoe_mc;
     end
   endtask
 
+  // Four releases fill the release queue, one to a bank of each even bank group, and the same
+  // bank of the odd group beside each stays idle. A read of another row first takes each bank
+  // from its released row, so every release waits out tRP and tRCD of its own bank alone.
+  task automatic releases_beside_idle_groups(int c);
+    for (int sub = 0; sub < 2; sub++) begin
+      bit [28:0] held[4];
+
+      // ownership of the four lines
+      foreach (held[k]) begin
+        held[k] = {16'(9100 + 8 * sub + 2 * k), 2'(k), 7'($urandom), 3'(2 * k), 1'(sub)};
+        void'(send_rdo(c, held[k], 13));
+      end
+      foreach (held[k])
+        wait_owned(c, held[k], 2000);
+
+      // another row in each bank
+      foreach (held[k])
+        send(c, OP_RD, {held[k][28:13] + 16'd1, held[k][12:0]}, 6'(1 + k));
+      wait_empty(c, 2000);
+
+      // releases together, then read back
+      foreach (held[k])
+        agent_release(c, held[k]);
+      wait_empty(c, 2000);
+      foreach (held[k])
+        send(c, OP_RD, held[k], 6'(5 + k % 2));
+      wait_empty(c, 2000);
+    end
+  endtask
+
   task automatic test_timing();
     mix_t mix = '{rd_owner: 4, shared: 2, wr: 30, iord: 3, iowr: 2};
     bit [31:0] timing0[CHANNELS] = '{32'h09221211, 32'h0A2A1412, 32'h081F1010, 32'h0C302418};
@@ -1816,6 +1846,19 @@ module tb_thelxinoe_mc;
     cycles(4000);
     stop_traffic();
     drain(8000, "traffic at programmed timing");
+
+    // Agents hold their lines until the case releases them.
+    case_name("releases_beside_idle_groups");
+    for (int c = 0; c < CHANNELS; c++)
+      set_hold(c, 0, 0);
+    cycles(200);
+    fork
+      releases_beside_idle_groups(0);
+      releases_beside_idle_groups(1);
+      releases_beside_idle_groups(2);
+      releases_beside_idle_groups(3);
+    join
+    drain(3000, "releases beside idle bank groups");
     finish_test();
   endtask
 
