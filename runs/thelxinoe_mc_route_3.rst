@@ -122,19 +122,34 @@ Sign-off
 --------
 
 ``signoff run signoff/thelxinoe_mc.toml --record -j 4`` started on this run's final database at 01:45 on commit feab995, after a first start had failed crossings on a [[crossing]] entry that named the resets in shift mode, where the SDC now holds them constant.
-At 03:13 it was still in drc, at 107 of its 366 windows, with rtl and mutants not yet reported, so it has recorded no figures.
+It was still in drc when the session ended and recorded nothing.
+The whole run was then made again on the same layout, ``signoff run signoff/thelxinoe_mc.toml --record -j 8`` on commit 6ba2ef5, in 101 minutes, and recorded its figures in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Verdict so far
+   * - Verdict
      - Checks
-   * - PASS
-     - lock, placement, structure, design, crossings, equiv, grid, parasitics, corners, coverage, power, bench (17 items), gatesim (24 items), exceptions, constrained, sdc
+   * - PASS (18)
+     - lock, placement, structure, design, equiv, crossings, bench (17 items), grid, parasitics, corners, coverage, gatesim (24 items), power, ir, exceptions, constrained, sdc, rtl
    * - OPEN (listed)
-     - size, electrical (11 slew pins at SS), slack, lvs (77 shorts), macros, routing (27 of 31 items)
+     - size, electrical (11 slew pins at SS), slack, macros, lvs (77 shorts), routing (27 of 31 items), mutants (24 of 30), clocks (73 clock pins over 60 ps at TT), goals (throughput)
    * - FAIL
-     - clocks (73 clock pins over 60 ps at TT), ir (both rails pass, 1.50% and 1.46%, and only the pending row's removal is asked)
+     - drc (13 of 16 rule items), levels (the partition's run fails)
+
+.. code-block:: none
+
+   PASS  rtl          6 of 6 items passed, 5670 s
+   FAIL  drc          3 of 16 items passed, 6065 s
+           fail rule/M4.S.2: 230 of 'Min. horizontal spacing between M4 : 40nm' at (176.82, 197.39) ...
+           fail rule/M7.W.3: 1 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (310.86, 0.18) ...
+           note: the deck ran on 366 of the die's 1827 windows; --seed draws others
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL thelxinoe_mc (not signed off): 18 passed; failed: drc, levels; open: mutants, size, macros, routing, lvs, slack, clocks, electrical, goals
+
+The drc markers lie where the router left its violations, in the partitions' west halves (u_ch0 at 18.8 to 34.9 um in x), and in one horizontal M7 jog of the trunk at the mc_clk port, where the trunk's double-width rule gives an even multiple of M7's minimum width, which the deck forbids across the preferred direction.
+The top's rtl check passes on this synthesis.
+With the top's report written, ``make check-targets`` reads both levels' IR drop and passes: 1.71% on VDD and 1.70% on VSS, summed over the two levels.
 
 .. code-block:: none
 
@@ -145,7 +160,7 @@ At 03:13 it was still in drc, at 107 of its 366 windows, with rtl and mutants no
 
 Against run 2, functional hold at FF went from -38.9 ps (65 endpoints) to -9.5 ps (2), shift recovery from -2.79 ns to none, hclk's port buffer passes, and VSS drop is judged and passes.
 
-Two causes remain that a rerun from the tree must fix:
+Two causes remain that a rerun must fix (route run 4):
 
 - The tree builder cloned ``hclk``'s root mux and the clock gate ``_105760_`` (``clone_1__105715_``, ``clone_1__105760_``).
   The clone's scan leg comes straight from the ``scan_clk`` gate, without the shift-mode delay buffers, and the cloned gate drives its 31 registers with no tree (197 ps of slew at SS).
