@@ -2,6 +2,17 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# REGISTER ARRAYS
+# Arrays become registers before synth, so that each element keeps the RTL's
+# name. Left to synth, memory_share and opt_mem_widen fold an array into a few
+# wide words (the partition's line_buffer, 128 x 64, into 2 x 4,096), whose
+# names then collide with other elements' (netlist line_buffer[1][0] was the
+# RTL's line_buffer[64][0]), and sign-off's rtl check pairs the wrong
+# registers (signoff run of mc_channel on 6028c52).
+yosys proc
+memory_collect
+memory_map
+
 # COARSE
 set synth_args [env_var_or_empty SYNTH_ARGS]
 if { $::env(SYNTH_HIERARCHICAL) } {
