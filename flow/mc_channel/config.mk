@@ -71,7 +71,20 @@ export PRE_IO_PLACEMENT_TCL = $(CH_ROOT)/flow/mc_channel/pins.tcl
 export WBF_PIN_START = 10.2
 export WBF_PIN_STEP_TRACKS = 3
 export POST_GLOBAL_PLACE_TCL = $(CH_ROOT)/flow/common/report_place.tcl
-export PLACE_DENSITY ?= 0.65
+# Set so that the placer keeps the filler it had in mc_channel_grt_8 (3.5% of
+# the free core at 0.65) once the regions below take their share
+export PLACE_DENSITY ?= 0.69
+# Regions (x0 y0 x1 y1, um) that global placement may fill to the given share
+# of their sites, so that cells added later find room. In mc_channel_grt_8 the
+# tree and hold repair added 36% to the cell area over the line buffer, against
+# 4% in the east half, and took the wbf_data pin band from 68% to 94%, where
+# global-route repair's delay cells were legalised up to 26 um from their
+# registers (-274 ps of setup at SS on wbf_data[100]).
+export PRE_GLOBAL_PLACE_TCL = $(CH_ROOT)/flow/mc_channel/global_place.tcl
+export LINE_BUFFER_REGION = 1.08 28 50 189
+export LINE_BUFFER_DENSITY = 85
+export WBF_FLOP_REGION = 10 179 48 189
+export WBF_FLOP_DENSITY = 30
 # The placer's congestion estimate stayed at 1.08 through 17 inflation rounds,
 # while global routing of the same placement had no overflow (M3 74%)
 export GPL_ROUTABILITY_DRIVEN = 0

@@ -15,7 +15,11 @@ source $::env(CH_CHECK_CHAINS)
 # Hold repair may use the HB delay cells, which the platform bars with the
 # other xp cells. With buffers alone it put 12,875 cells in, about five on
 # each wbf_data input, and global routing overflowed beside those pins.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# Of the HB cells only HB2xp67 is freed. Repair takes the one with the most
+# delay per area, HB4xp67 (34 ps at FF), and put 7,293 of them on the line
+# buffer's scan links, which lacked 7 ps at the median and 21 ps at the 99th
+# percentile (mc_channel_grt_8). HB2xp67 gives 18 ps on 71% of the area.
+unset_dont_use [get_lib_cells HB2xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

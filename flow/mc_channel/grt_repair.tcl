@@ -4,8 +4,9 @@
 # hold TNS stopped moving (worst at the first flop of chain 0, behind
 # scan_in[0]), and -max_iterations doesn't stop it. The bound of 2% (about 1,900
 # buffers) leaves room for the roughly 1,000 that the useful rounds took (+0.7%).
+# Hold cells as after the tree, and the delay cell of the last loop
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use [get_lib_cells [list HB2xp67_ASAP7_75t_* $::env(HOLD_DELAY_CELL)]]
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
