@@ -33,6 +33,5 @@ mc_channel_route_7,mc_channel,6_final,-0.0991,-4.0909,-0.0022,,15098,14948,,1681
 thelxinoe_mc_route_2,thelxinoe_mc,5_1_grt,0.0065,0.0,0.0060,0,,,,3342b4c,scan_mode nets repaired after the tree (81 buffers in 22 nets); views of partition route 5 global route
 thelxinoe_mc_route_3,thelxinoe_mc,5_1_grt,0.0094,0.0,0.0060,0,,,,9cdcdfc,partition views of route 7 final; hclk port buffer; shift balance 43 delay buffers; SRAM leads aimed at the routed layout; 730 hold buffers at global route
 thelxinoe_mc_route_3,thelxinoe_mc,6_final,,,-0.0095,,2344,,,6e8cf8b,three router passes (108 min; 20.4 GB); sign-off on feab995: setup met in both modes, hold -9.5 ps at FF (2 endpoints), shift hold -474 ps from the cloned hclk root mux; whole sign-off on 6ba2ef5 (101 min, -j 8): SIGNOFF FAIL, 18 pass, drc 13 of 16 rule items, rtl passes
-thelxinoe_mc_route_3,thelxinoe_mc,6_final,,,-0.0095,,2344,,,6e8cf8b,three router passes (108 min; 20.4 GB); sign-off on feab995: setup met in both modes, hold -9.5 ps at FF (2 endpoints), shift hold -474 ps from the cloned hclk root mux
 mc_channel_grt_8,mc_channel,5_1_grt,-0.2742,-2.3122,-0.0198,0,,15151,94941,e0705fd,first run with arrays mapped before synth (80986 cells in synthesis); overflow removed in 20 extra rounds; delay cells legalised up to 26 um from wbf_data pin registers
 mc_channel_grt_9,mc_channel,5_1_grt,0.0050,0.0,-0.0166,0,,14939,95966,a539d72,line buffer strip at 85% and wbf_data pin band at 30% in global placement; PLACE_DENSITY 0.69; hold cells HB2xp67; overflow removed in 4 extra rounds; line buffer box 78% covered (run 8: 92%)
