@@ -54,6 +54,7 @@ define ch_stamp
 	    if [ $$stage = resize ]; then \
 	      rm -f $(CH_RESULTS)/3_4_place_resized.odb $(CH_RESULTS)/3_5_place_dp.odb \
 	        $(CH_RESULTS)/3_place.odb $(CH_RESULTS)/3_place.sdc; \
+	    elif [ $$stage = eco ]; then rm -rf $(CH_ECO_RESULTS); \
 	    else $(CH_MAKE) clean_$$stage >/dev/null; fi; \
 	  done; \
 	  echo $$hash > $(CH_STAMPS)/$(1); \
@@ -98,6 +99,35 @@ ch-final: ch-route
 ch-clean:
 	$(CH_MAKE) clean_all
 	rm -rf $(CH_STAMPS)
+
+# ECO
+# The final database, repaired on its own extraction, becomes the fill
+# database of the variant CH_ECO_VARIANT, from which ORFS's final report and
+# GDS steps write that variant's 6_final files. The stock rules for the fill
+# database would rebuild the variant from synthesis, so only the do- steps
+# run, and only when the ECO's database is newer than the variant's GDS.
+CH_ECO_VARIANT ?= eco
+CH_ECO_RESULTS = $(CH_WORK)/results/asap7/mc_channel/$(CH_ECO_VARIANT)
+CH_ECO_LOGS = $(CH_WORK)/logs/asap7/mc_channel/$(CH_ECO_VARIANT)
+CH_ECO_INPUTS = $(CH_FINAL_INPUTS) $(CH_HERE)/flow/mc_channel/eco.tcl
+CH_ECO_MAKE = $(CH_MAKE) FLOW_VARIANT=$(CH_ECO_VARIANT) CH_ECO_SOURCE=$(CH_RESULTS)
+
+.PHONY: ch-eco
+ch-eco: ch-final
+	$(call ch_stamp,eco,$(CH_ECO_INPUTS),eco,END)
+	@if [ ! -f $(CH_ECO_RESULTS)/6_1_fill.odb ] || \
+	    [ $(CH_RESULTS)/6_final.odb -nt $(CH_ECO_RESULTS)/6_1_fill.odb ]; then \
+	  $(CH_ECO_MAKE) RUN_SCRIPT=$(CH_HERE)/flow/mc_channel/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run; \
+	fi
+	@test -f $(CH_ECO_RESULTS)/6_1_fill.odb || { echo "mc_channel: the ECO wrote no fill database"; exit 1; }
+	@if [ ! -f $(CH_ECO_RESULTS)/6_final.gds ] || \
+	    [ $(CH_ECO_RESULTS)/6_1_fill.odb -nt $(CH_ECO_RESULTS)/6_final.gds ]; then \
+	  $(CH_ECO_MAKE) do-6_report do-gds && \
+	  cp $(CH_ECO_RESULTS)/6_1_fill.sdc $(CH_ECO_RESULTS)/6_final.sdc; \
+	fi
+	@grep -h "FLW-106" $(CH_ECO_LOGS)/6_0_eco.log
+	@grep -h "^Corner\|FLW-095" $(CH_WORK)/reports/asap7/mc_channel/$(CH_ECO_VARIANT)/6_final_corners.rpt \
+	  $(CH_ECO_LOGS)/6_report.log
 
 # VIEWS FOR THE TOP
 # From the final database, each timing view in a session of its own. ASAP7 has

@@ -1,0 +1,324 @@
+# ECO ON THE ROUTED PARTITION
+# Repairs the final database of the variant in CH_ECO_SOURCE on its own
+# extraction, and writes the fill database of this variant, from which the
+# stock final report and GDS steps write its views. Unchanged cells keep their
+# places and their wires; the router routes only the nets whose pins changed.
+# Libraries, database and extraction
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CH_ECO_SOURCE)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(CH_ECO_SOURCE)/6_final.spef
+}
+
+# CONSTRAINTS
+# The project's SDC, read after the parasitics, so that the port budgets count
+# from the extracted mean clock arrival as in sign-off. The final stage's SDC
+# was written at the tree and names the register then at the mean as
+# reference: on route run 7 it read FF hold at -2.2 ps (7 endpoints), where
+# sign-off read -16.4 ps (263).
+set ::clock_tree_built 1
+read_sdc $::env(CH_FUNC_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sign-off holds register clock pins to 60 ps at TT. The check here is at SS,
+# which reads 5 to 11% above TT on these wire-bound leaves.
+set clock_slew_limit 60.0
+
+# Figures for the log
+proc ::eco_figures {label} {
+  set line "ECO $label:"
+  foreach {corner delay check} {slow max setup fast min hold} {
+    set worst [get_property [lindex [find_timing_paths -scenes $corner -path_delay $delay -sort_by_slack] 0] slack]
+    set ends [find_timing_paths -scenes $corner -path_delay $delay -slack_max 0 \
+      -group_path_count 1000000 -endpoint_path_count 1]
+    append line [format " %s at %s %.1f ps (%d endpoints short)," $check $corner $worst [llength $ends]]
+  }
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -scenes $corner -max_slew -max_capacitance -violators -max_count 1000000
+    set pins [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+    append line " slew and capacitance $pins pins at $corner,"
+  }
+  set clock_pins 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::clock_slew_limit} { incr clock_pins }
+  }
+  append line " $clock_pins clock pins over $::clock_slew_limit ps"
+  utl::info FLW 1060 $line
+}
+eco_figures before
+
+# FILL AND INCREMENTAL ROUTES
+remove_fillers
+
+# Layers of the global-route hook
+set_routing_layers -clock M2-M5
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15
+global_route -start_incremental
+
+# Changed nets are estimated from placement, the others keep the extraction.
+# The global-route source stopped repair_design with RSZ-0074 on a net whose
+# stored route missed a pin.
+est::set_parasitics_src placement
+
+# Cells and nets before the repairs. A cell's flavours share one layout (only
+# the implant layers differ), so a change of flavour keeps place and wires.
+proc ::eco_footprint {inst} {
+  regsub {_(L|R|SL)$} [[$inst getMaster] getName] {} name
+  return $name
+}
+proc ::eco_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [eco_footprint $inst]"
+  }
+  return [lsort $pins]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [eco_footprint $inst]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [eco_pins $net]
+}
+
+# Centre of the pins' cells, in um
+proc ::eco_centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+    set x [expr {$x + double($px) / $::dbu / [llength $pins]}]
+    set y [expr {$y + double($py) / $::dbu / [llength $pins]}]
+  }
+  return [list $x $y]
+}
+
+# CLOCK PIN SLEW
+# Some leaves of the gated trees reach a few registers 30 to 55 um from the
+# rest of their group: clknet_4_0_0__077528_ runs from its BUFx12f at (39.0,
+# 115.6) um over 21 fF of wire down to line_buffer[0][1705] at (31.1, 71.0),
+# which sees 77 ps at TT. Each such leaf gets one more tree buffer at the
+# centre of its far registers, which then drives them alone.
+set clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
+
+# Far registers by leaf
+set far {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+dict for {net pins} $far {
+  set centre [eco_centre $pins]
+  insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location $centre \
+    -buffer_name eco_clock_buffer -net_name eco_clock_net
+  utl::info FLW 1061 [format "Clock leaf %s: %d registers behind a %s at (%.1f, %.1f) um" \
+    $net [llength $pins] $clock_buffer {*}$centre]
+}
+
+# REPAIR
+# The nets that repair buffers are routed again, in the west half at up to
+# three times their half-perimeter (net11634: 73 um across, 38 fF of wire),
+# so slew and capacitance get 10% of margin.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+# Hold repair keeps setup above zero only, unless told the margin: on route
+# run 7 it left a wbf_data input at 0.4 ps of setup behind an HB4xp67.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -max_buffer_percent 1 -verbose
+
+# SLEW LEFT BY REPAIR
+# repair_design judges a net by its Steiner tree, and leaves those whose
+# routed wire is much longer. The loads over the limit get a buffer halfway
+# between their driver and their centre.
+set slew_buffer BUFx4f_ASAP7_75t_L
+
+# Loads over the limit by net
+set over {}
+foreach corner {slow fast} {
+  sta::redirect_string_begin
+  report_check_types -scenes $corner -max_slew -violators -max_count 1000000
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} \
+                         [sta::redirect_string_end]] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $over $net] || $name ni [dict get $over $net]} { dict lappend over $net $name }
+  }
+}
+dict for {net names} $over {
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter direction==output]
+  if {$driver eq ""} continue
+  lassign [eco_centre $driver] dx dy
+  lassign [eco_centre [get_pins $names]] lx ly
+  insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $names] \
+    -location [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]] \
+    -buffer_name eco_slew_buffer -net_name eco_slew_net
+  utl::info FLW 1066 "Slew on $net: [llength $names] loads behind a $slew_buffer"
+}
+
+# HOLD LEFT BY REPAIR
+# Hold repair finds no buffer for some endpoints (RSZ-0064): on route run 7
+# the wbf_data pin registers, clocked 56 ps after the mean at FF, with 25 to
+# 40 ps of setup. Each endpoint still below zero gets a delay cell in the
+# slowest flavour that keeps SETUP_SLACK_MARGIN of setup; where none does,
+# the cell goes again, and a driver of that endpoint alone takes a slower
+# flavour.
+regsub {_(L|R|SL)$} $::env(HOLD_DELAY_CELL) {} hold_cell
+set flavours {R L SL}
+proc ::eco_setup_kept {pin} {
+  set setup [get_property $pin slack_max]
+  return [expr {$setup ne "" && $setup >= $::env(SETUP_SLACK_MARGIN)}]
+}
+proc ::eco_driver {pin} {
+  return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter direction==output]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  # Names first: a pin's setup slack updates timing, which frees the path ends
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path_end endpoint]]
+  }
+  set cells 0
+  set swaps 0
+  foreach name $ends {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || ![eco_setup_kept $pin]} continue
+    # Delay cell, slowest flavour first. Without names insert_buffer crashes
+    # (signal 11 in makeNewInstName).
+    insert_buffer -buffer_cell ${hold_cell}_[lindex $flavours 0] -load_pins $pin \
+      -buffer_name eco_hold_${round}_$cells -net_name eco_hold_net_${round}_$cells
+    set delay [get_cells -of_objects [eco_driver $pin]]
+    if {$delay eq ""} { utl::error FLW 1067 "No delay cell found ahead of $name" }
+    foreach flavour [lrange $flavours 1 end] {
+      if {[eco_setup_kept $pin]} break
+      replace_cell $delay ${hold_cell}_$flavour
+    }
+    if {[eco_setup_kept $pin]} {
+      incr cells
+      continue
+    }
+    remove_buffers $delay
+
+    # Slower driver
+    set driver [get_cells -quiet -of_objects [eco_driver $pin]]
+    if {$driver eq "" || [llength [get_pins -of_objects [get_nets -of_objects $pin] -filter direction==input]] != 1} continue
+    set master [get_property $driver ref_name]
+    if {![regexp {^(.*)_(L|R|SL)$} $master -> base flavour]} continue
+    foreach slower [lrange $flavours 0 [expr {[lsearch $flavours $flavour] - 1}]] {
+      replace_cell $driver ${base}_$slower
+      if {[eco_setup_kept $pin]} {
+        incr swaps
+        break
+      }
+      replace_cell $driver $master
+    }
+  }
+  utl::info FLW 1062 "Hold round $round: [llength $ends] endpoints short, $cells delay cells, $swaps slower drivers"
+  if {!$cells && !$swaps} break
+}
+
+# LEGALISATION
+# Only new and resized cells move: the others are locked around the placer.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $cells_before $name]} continue
+  if {[dict get $cells_before $name] ne [eco_footprint $inst]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES
+# The incremental route takes the wire off each net that it marked, with its
+# usage, and routes again those whose pins moved. It also marks the nets of a
+# cell whose master was swapped, even to another flavour or back (272 nets
+# with unchanged pins on route run 7): those keep their guides, and the
+# router routes them again. A changed net that still has a wire loses it
+# here; taken off before the incremental route, its usage would stay.
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} { incr added }
+}
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [eco_pins $net]} continue
+  lappend changed $net
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set destroyed 0
+foreach net $changed {
+  if {[$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+
+# Nets without a wire
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+}
+utl::info FLW 1063 "ECO: $added cells added, $removed removed, [llength $changed] nets changed\
+  ($destroyed wires taken off after the incremental route), $unrouted nets to route"
+eco_figures after
+
+# Checkpoint before routing
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+if {$::env(SKIP_DETAILED_ROUTE)} {
+  utl::info FLW 1064 "ECO stopped before detailed routing (SKIP_DETAILED_ROUTE)"
+  exit
+}
+
+# DETAILED ROUTE
+# On a routed database the router keeps the existing wires through its first
+# passes and routes only the nets without one. It can still stop with DRT-1231
+# on a pin of a net that kept its wire, next to a new cell: that net loses
+# its wire too, and the router runs again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {!$failed} break
+  if {$attempt == 3 || ![llength $pins]} { error $message }
+  foreach {match name} $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
+    set net [$iterm getNet]
+    utl::info FLW 1065 "Pin $name without access point: net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
