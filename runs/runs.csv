@@ -35,3 +35,5 @@ thelxinoe_mc_route_3,thelxinoe_mc,5_1_grt,0.0094,0.0,0.0060,0,,,,9cdcdfc,partiti
 thelxinoe_mc_route_3,thelxinoe_mc,6_final,,,-0.0095,,2344,,,6e8cf8b,three router passes (108 min; 20.4 GB); sign-off on feab995: setup met in both modes, hold -9.5 ps at FF (2 endpoints), shift hold -474 ps from the cloned hclk root mux; whole sign-off on 6ba2ef5 (101 min, -j 8): SIGNOFF FAIL, 18 pass, drc 13 of 16 rule items, rtl passes
 mc_channel_grt_8,mc_channel,5_1_grt,-0.2742,-2.3122,-0.0198,0,,15151,94941,e0705fd,first run with arrays mapped before synth (80986 cells in synthesis); overflow removed in 20 extra rounds; delay cells legalised up to 26 um from wbf_data pin registers
 mc_channel_grt_9,mc_channel,5_1_grt,0.0050,0.0,-0.0166,0,,14939,95966,a539d72,line buffer strip at 85% and wbf_data pin band at 30% in global placement; PLACE_DENSITY 0.69; hold cells HB2xp67; overflow removed in 4 extra rounds; line buffer box 78% covered (run 8: 92%)
+thelxinoe_mc_route_4,thelxinoe_mc,5_1_grt,0.0053,0.0,0.0041,0,,,66598,8dfb668,from synthesis on partition route 7 views; arrays mapped before synth; tree clone of the hclk root mux merged back; shift balance 38 delay buffers; SRAM allowance 39 ps west and 60 ps east; design repair at a 20% slew margin
+thelxinoe_mc_route_4,thelxinoe_mc,6_final,,,,,2282,,,6acfda7,three router passes (133 min on 6 threads; 20.2 GB); clock report FAIL on SRAM leads 58.0-111.9 ps at SS; sign-off stopped with the machine: func hold -5.1 ps at FF, shift hold -176 ps at SS, 71 slew pins, 73 lvs shorts; database lost
