@@ -60,7 +60,7 @@ SIGNOFF_STEPS = signoff-ch signoff-top checks top-clock flat-timing
 
 .PHONY: signoff signoff-ch signoff-top
 signoff:
-	$(MAKE) ch-final
+	$(MAKE) ch-eco
 	$(MAKE) top-final
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \

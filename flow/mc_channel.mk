@@ -138,20 +138,20 @@ CH_PRINT = $(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CH_HE
 
 define ch_view
 	VIEW_CORNER=$(1) CH_VIEWS=$(CH_VIEWS) CH_VIEW_SDC=$(CH_VIEW_SDC) \
-	CH_VIEW_ODB=$(CH_RESULTS)/6_final.odb CH_VIEW_SPEF=$(CH_RESULTS)/6_final.spef \
+	CH_VIEW_ODB=$(CH_ECO_RESULTS)/6_final.odb CH_VIEW_SPEF=$(CH_ECO_RESULTS)/6_final.spef \
 	VIEW_LIBS="$$($(CH_PRINT) print-$(2) | sed -n 's/^$(2): //p')" \
 	openroad -no_init -no_splash -exit -threads $(CH_CORES) \
 	  $(CH_HERE)/flow/mc_channel/views.tcl > $(CH_VIEWS)/mc_channel_$(1).log 2>&1
-	cp $(CH_RESULTS)/6_final.spef $(CH_VIEWS)/mc_channel_$(1).spef
+	cp $(CH_ECO_RESULTS)/6_final.spef $(CH_VIEWS)/mc_channel_$(1).spef
 endef
 
 .PHONY: ch-views
-ch-views: ch-final
+ch-views: ch-eco
 	@mkdir -p $(CH_VIEWS)
 	$(call ch_view,slow,WC_NLDM_LIB_FILES)
 	$(call ch_view,fast,BC_NLDM_LIB_FILES)
 	$(call ch_view,typical,TC_NLDM_LIB_FILES)
-	cp $(CH_RESULTS)/6_final.v $(CH_VIEWS)/mc_channel.v
+	cp $(CH_ECO_RESULTS)/6_final.v $(CH_VIEWS)/mc_channel.v
 	@ls -l $(CH_VIEWS)
 
 # FLOORPLAN CHECK

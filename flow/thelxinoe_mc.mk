@@ -17,13 +17,19 @@ TOP_MAKE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
   TOP_VIEWS=$(TOP_VIEWS) \
   VERILOG_FILES="$(TOP_VERILOG_FILES)" \
-  DONT_USE_CELLS="$(TOP_DONT_USE)"
+  DONT_USE_CELLS="$(TOP_DONT_USE)" TOP_CH_GDS=$(TOP_CH_GDS)
 
 # PARTITION VIEWS
-# From the partition's most advanced database with placed pins, in one session a corner
+# From the partition's most advanced database with placed pins, in one session
+# a corner. Its final database is the ECO variant's (make ch-eco), and before
+# the ECO has run, the base variant's newest.
 TOP_CH_RESULTS ?= $(TOP_HERE)/build/flow_ch/results/asap7/mc_channel/base
-TOP_CH_ODB ?= $(firstword $(wildcard $(addprefix $(TOP_CH_RESULTS)/, \
+TOP_CH_ECO_RESULTS ?= $(TOP_HERE)/build/flow_ch/results/asap7/mc_channel/eco
+TOP_CH_ODB ?= $(firstword $(wildcard $(TOP_CH_ECO_RESULTS)/6_final.odb $(addprefix $(TOP_CH_RESULTS)/, \
   6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb 3_2_place_iop.odb)))
+# The partition's layout merged into the top's GDS, from the same variant
+TOP_CH_FINAL = $(firstword $(wildcard $(TOP_CH_ECO_RESULTS)/6_final.odb) $(TOP_CH_RESULTS)/6_final.odb)
+TOP_CH_GDS = $(dir $(TOP_CH_FINAL))6_final.gds
 TOP_CH_PRINT = $(MAKE) -s --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_HERE)/flow/mc_channel/config.mk
 TOP_VIEW_INPUTS = $(TOP_CH_ODB) $(TOP_HERE)/flow/thelxinoe_mc/partition_views.tcl \
@@ -92,7 +98,7 @@ TOP_CTS_INPUTS = $(TOP_PLACE_INPUTS) $(TOP_VIEW_FILES) \
 TOP_ROUTE_INPUTS = $(TOP_CTS_INPUTS) $(TOP_HERE)/flow/thelxinoe_mc/grt.tcl
 TOP_FINAL_INPUTS = $(TOP_ROUTE_INPUTS) $(TOP_HERE)/flow/thelxinoe_mc/final.tcl \
   $(TOP_HERE)/flow/common/unique_names.tcl \
-  $(TOP_CH_RESULTS)/6_final.gds
+  $(TOP_CH_GDS)
 TOP_LOGS = $(TOP_WORK)/logs/asap7/thelxinoe_mc/base
 
 # Content stamps
@@ -142,7 +148,7 @@ top-route: top-cts
 	$(TOP_MAKE) route
 
 top-final: top-route
-	@test -s $(TOP_CH_RESULTS)/6_final.gds || { echo "thelxinoe_mc: no partition GDS in $(TOP_CH_RESULTS)"; exit 1; }
+	@test -s $(TOP_CH_GDS) || { echo "thelxinoe_mc: no partition GDS $(TOP_CH_GDS)"; exit 1; }
 	$(call top_stamp,final,$(TOP_FINAL_INPUTS),finish,END)
 	$(TOP_MAKE) finish
 
@@ -150,8 +156,9 @@ top-final: top-route
 # partition's, whose registers the top is balanced to
 TOP_CLOCK_ODB ?= $(firstword $(wildcard $(addprefix $(TOP_RESULTS)/, 6_final.odb 5_route.odb 4_cts.odb)))
 TOP_CLOCK_SPEF ?= $(wildcard $(TOP_RESULTS)/6_final.spef)
-TOP_CLOCK_CH_ODB ?= $(firstword $(wildcard $(addprefix $(TOP_CH_RESULTS)/, 6_final.odb 5_route.odb 4_cts.odb)))
-TOP_CLOCK_CH_SPEF ?= $(wildcard $(TOP_CH_RESULTS)/6_final.spef)
+TOP_CLOCK_CH_ODB ?= $(firstword $(wildcard $(TOP_CH_ECO_RESULTS)/6_final.odb \
+  $(addprefix $(TOP_CH_RESULTS)/, 6_final.odb 5_route.odb 4_cts.odb)))
+TOP_CLOCK_CH_SPEF ?= $(wildcard $(basename $(TOP_CLOCK_CH_ODB)).spef)
 top-clock:
 	@test -n "$(TOP_CLOCK_ODB)" || { echo "thelxinoe_mc: no database with a clock tree in $(TOP_RESULTS)"; exit 1; }
 	@test -n "$(TOP_CLOCK_CH_ODB)" || { echo "thelxinoe_mc: no partition database with a clock tree in $(TOP_CH_RESULTS)"; exit 1; }

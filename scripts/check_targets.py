@@ -205,6 +205,8 @@ def main():
                         default=ROOT / "build/flow_top/results/asap7/thelxinoe_mc/base")
     parser.add_argument("--partition-report", type=Path, default=ROOT / "build/signoff/mc_channel/report.json")
     parser.add_argument("--top-report", type=Path, default=ROOT / "build/signoff/thelxinoe_mc/report.json")
+    parser.add_argument("--partition-final", type=Path,
+                        help="the partition's final database, where it lies outside --partition-results (the ECO's)")
     parser.add_argument("--partition", default="mc_channel", help="master of the partition at the top")
     parser.add_argument("--cells", nargs="*", default=[], metavar="LEVEL=FILE",
                         help="cell list (MASTER COUNT) in place of a level's database")
@@ -238,7 +240,12 @@ def main():
     for level, results in (("partition", arguments.partition_results), ("top", arguments.top_results)):
         read = cells_from_file if level in lists else cells_from_block
         try:
-            path = Path(lists[level]) if level in lists else newest(results)
+            if level in lists:
+                path = Path(lists[level])
+            elif level == "partition" and arguments.partition_final:
+                path = arguments.partition_final
+            else:
+                path = newest(results)
             source, measure = shown(path), lambda path=path, read=read: slvt_share(read(path))
         except Missing as error:
             source, measure = shown(results), error

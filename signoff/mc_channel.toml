@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow_ch/results/asap7/mc_channel/base/1_2_yosys.v"
-odb = "build/flow_ch/results/asap7/mc_channel/base/6_final.odb"
-gds = "build/flow_ch/results/asap7/mc_channel/base/6_final.gds"
+odb = "build/flow_ch/results/asap7/mc_channel/eco/6_final.odb"
+gds = "build/flow_ch/results/asap7/mc_channel/eco/6_final.gds"
 
 # MACROS
 # The partition holds no RAM. Its bench is the top's, which instantiates both.

@@ -30,7 +30,7 @@ model = ["rtl/models/fakeram_256x64.sv"]
 [[macro]]
 name = "mc_channel"
 lef = "build/flow_top/views/mc_channel.lef"
-gds = "build/flow_ch/results/asap7/mc_channel/base/6_final.gds"
+gds = "build/flow_ch/results/asap7/mc_channel/eco/6_final.gds"
 lib = { slow = "build/flow_top/views/mc_channel_slow.lib", typical = "build/flow_top/views/mc_channel_typical.lib", fast = "build/flow_top/views/mc_channel_fast.lib" }
 
 # STRUCTURE

@@ -157,4 +157,6 @@ export UNIQUE_NAMES_TCL = $(TOP_ROOT)/flow/common/unique_names.tcl
 # GDS
 # The partition's layout is merged into the top's. The SRAMs stay abstracts
 # (GDS_ALLOW_EMPTY = fakeram.* in the platform).
-export ADDITIONAL_GDS = $(TOP_ROOT)/build/flow_ch/results/asap7/mc_channel/base/6_final.gds
+# The flow's make passes TOP_CH_GDS: the ECO variant's layout once it exists.
+TOP_CH_GDS ?= $(TOP_ROOT)/build/flow_ch/results/asap7/mc_channel/base/6_final.gds
+export ADDITIONAL_GDS = $(TOP_CH_GDS)
