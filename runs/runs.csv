@@ -37,4 +37,5 @@ mc_channel_grt_8,mc_channel,5_1_grt,-0.2742,-2.3122,-0.0198,0,,15151,94941,e0705
 mc_channel_grt_9,mc_channel,5_1_grt,0.0050,0.0,-0.0166,0,,14939,95966,a539d72,line buffer strip at 85% and wbf_data pin band at 30% in global placement; PLACE_DENSITY 0.69; hold cells HB2xp67; overflow removed in 4 extra rounds; line buffer box 78% covered (run 8: 92%)
 thelxinoe_mc_route_4,thelxinoe_mc,5_1_grt,0.0053,0.0,0.0041,0,,,66598,8dfb668,from synthesis on partition route 7 views; arrays mapped before synth; tree clone of the hclk root mux merged back; shift balance 38 delay buffers; SRAM allowance 39 ps west and 60 ps east; design repair at a 20% slew margin
 thelxinoe_mc_route_4,thelxinoe_mc,6_final,,,,,2282,,,6acfda7,three router passes (133 min on 6 threads; 20.2 GB); clock report FAIL on SRAM leads 58.0-111.9 ps at SS; sign-off stopped with the machine: func hold -5.1 ps at FF, shift hold -176 ps at SS, 71 slew pins, 73 lvs shorts; database lost
-thelxinoe_mc_grt_5,thelxinoe_mc,5_1_grt,-0.0216,-0.1385,-0.0010,206,,121049,,ac4a27e,trial on partition route 8 global-route views; tree-stage slack; global routing stopped with GRT-0116: overflow in the south channel below the DFI pins, from the top's DFI port buffers
+thelxinoe_mc_grt_5,thelxinoe_mc,4_1_cts,-0.0216,-0.1385,-0.0010,,,121049,,ac4a27e,trial on partition route 8 global-route views; placement estimates; tree builder cloned nothing; SRAM leads predicted 42.8-59.5 ps
+thelxinoe_mc_grt_5,thelxinoe_mc,5_1_grt,,,,206,,,,ac4a27e,stopped with GRT-0116 after 30 extra rounds: overflow in the south channel below the DFI pins, from the top's DFI port buffers
