@@ -94,6 +94,7 @@ export SKIP_REPORT_METRICS = 1
 # the top registers. The tree builder works only below the taps.
 export PRE_CTS_TCL = $(TOP_ROOT)/flow/thelxinoe_mc/clock_trunk.tcl
 export TOP_SRAM_CLOCK_TCL = $(TOP_ROOT)/flow/thelxinoe_mc/sram_clock.tcl
+export TOP_ARRIVALS_TCL = $(TOP_ROOT)/flow/thelxinoe_mc/arrivals.tcl
 export TRUNK_MUX_CELL = AO21x2_ASAP7_75t_SL
 export TRUNK_ROOT_CELL = BUFx24_ASAP7_75t_SL
 export TRUNK_CELL = BUFx16f_ASAP7_75t_SL

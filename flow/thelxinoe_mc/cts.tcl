@@ -81,26 +81,7 @@ utl::info FLW 1039 [format "Tree builder clones: %d merged into their originals,
 estimate_parasitics -placement
 
 # ARRIVALS
-# Mean of early and late rising arrival at one corner, in ps
-proc ::tree_arrival {pin_name} {
-  sta::worst_slack_cmd max
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL" || $pin eq ""} { return "" }
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> corner]} continue
-      if {$corner ne $::env(TREE_BALANCE_CORNER)} continue
-      lappend times [expr {[$path arrival] * 1e12}]
-    }
-    $paths finish
-  }
-  if {![llength $times]} { return "" }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-}
+source $::env(TOP_ARRIVALS_TCL)
 
 # TAP BALANCE
 # The partition registers run a partition tree behind their regional gate. The

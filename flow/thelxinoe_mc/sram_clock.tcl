@@ -40,40 +40,6 @@ if {![info exists ::sram_clock_pins]} {
   return
 }
 
-# Registers that reach an SRAM's inputs through combinational cells only
-proc ::sram_input_registers {inst} {
-  set found {}
-  set seen {}
-  set front {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
-      lappend front [$iterm getNet]
-    }
-  }
-  for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
-    set next {}
-    foreach net $front {
-      if {[dict exists $seen $net]} continue
-      dict set seen $net 1
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        set master [$driver getMaster]
-        if {[$master isBlock]} continue
-        if {[$master isSequential]} {
-          dict set found $driver 1
-          continue
-        }
-        foreach input [$driver getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
-        }
-      }
-    }
-    set front $next
-  }
-  return [dict keys $found]
-}
-
 # EARLINESS
 # The SRAM taps were balanced in the hook, to SRAM_CLOCK_EARLY_PS ahead of the
 # register target. Each SRAM is measured against the registers that drive its
@@ -87,17 +53,9 @@ proc ::sram_input_registers {inst} {
 # the routed layout 83.3 to 130.8 ps; in route run 3 the west half's SRAMs
 # gained about 39 ps and the east half's about 60.
 proc ::sram_early {name} {
-  set block [ord::get_db_block]
-  set arrivals {}
-  foreach register [sram_input_registers [$block findInst $name]] {
-    set arrival [tree_arrival [$register getName]/CLK]
-    if {$arrival ne ""} { lappend arrivals $arrival }
-  }
-  if {![llength $arrivals]} {
-    utl::error FLW 1022 "No clocked register drives SRAM $name"
-  }
-  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [tree_arrival $name/clk] \
-    + [sram_routed_ps [sram_side [$block findInst $name]]]}] [llength $arrivals]]
+  lassign [sram_lead $name] lead registers
+  set side [sram_side [[ord::get_db_block] findInst $name]]
+  return [list [expr {$lead + [sram_routed_ps $side]}] $registers]
 }
 
 # A delay buffer ahead of a driver gave less than the taps' step, so the trim
