@@ -61,7 +61,7 @@ SIGNOFF_STEPS = signoff-ch signoff-top checks top-clock flat-timing
 .PHONY: signoff signoff-ch signoff-top
 signoff:
 	$(MAKE) ch-eco
-	$(MAKE) top-final
+	$(MAKE) top-eco
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \

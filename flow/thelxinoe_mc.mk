@@ -113,12 +113,15 @@ define top_stamp
 	  | sha256sum | cut -d' ' -f1); \
 	if [ "$$hash" != "$$(cat $(TOP_WORK)/stamps/$(1) 2>/dev/null)" ]; then \
 	  echo "thelxinoe_mc: $(1) inputs changed, cleaning $(3)"; \
-	  for stage in $(3); do $(TOP_MAKE) clean_$$stage >/dev/null; done; \
+	  for stage in $(3); do \
+	    if [ $$stage = eco ]; then rm -rf $(TOP_ECO_RESULTS); \
+	    else $(TOP_MAKE) clean_$$stage >/dev/null; fi; \
+	  done; \
 	  echo $$hash > $(TOP_WORK)/stamps/$(1); \
 	fi
 endef
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clock top-bumps top-clean
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-clock top-bumps top-clean
 top-views: top-views-write
 
 top-synth: top-views
@@ -150,13 +153,61 @@ top-route: top-cts
 
 top-final: top-route
 	@test -s $(TOP_CH_GDS) || { echo "thelxinoe_mc: no partition GDS $(TOP_CH_GDS)"; exit 1; }
-	$(call top_stamp,final,$(TOP_FINAL_INPUTS),finish,END)
+	$(call top_stamp,final,$(TOP_FINAL_INPUTS),finish,ECO)
 	$(TOP_MAKE) finish
 
+# ECO
+# The final database, repaired on its own extraction, becomes the fill
+# database of the variant TOP_ECO_VARIANT, from which ORFS's final report and
+# GDS steps write that variant's 6_final files, as for the partition. The
+# repair runs in the functional mode; each mode is timed in sessions of its
+# own, before the repair (the shift session lists its hold endpoints for it),
+# on the checkpoint before detailed routing, and on the final database.
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/thelxinoe_mc/$(TOP_ECO_VARIANT)
+TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/thelxinoe_mc/$(TOP_ECO_VARIANT)
+TOP_ECO_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_ECO_SHIFT_HOLD = $(TOP_ECO_RESULTS)/shift_hold.txt
+TOP_ECO_INPUTS = $(TOP_FINAL_INPUTS) $(TOP_HERE)/flow/thelxinoe_mc/eco.tcl \
+  $(TOP_HERE)/flow/thelxinoe_mc/mode_timing.tcl $(TOP_HERE)/constraints/thelxinoe_mc.shift.sdc
+TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=$(TOP_ECO_VARIANT)
+
+# $(1): mode, $(2): database, $(3): log name, $(4): file for the hold endpoints
+define top_timing
+$(TOP_ECO_MAKE) RUN_SCRIPT=$(TOP_HERE)/flow/thelxinoe_mc/mode_timing.tcl RUN_LOG_NAME_STEM=$(3) \
+  TOP_TIMING_MODE=$(1) TOP_TIMING_SDC=$(TOP_HERE)/constraints/thelxinoe_mc.$(1).sdc \
+  TOP_TIMING_ODB=$(2) TOP_TIMING_HOLD_FILE=$(4) CORNERS="slow typical fast" run
+endef
+
+top-eco: top-final
+	$(call top_stamp,eco,$(TOP_ECO_INPUTS),eco,END)
+	@if [ ! -f $(TOP_ECO_RESULTS)/6_1_fill.odb ] || \
+	    [ $(TOP_ECO_ODB) -nt $(TOP_ECO_RESULTS)/6_1_fill.odb ]; then \
+	  $(call top_timing,shift,$(TOP_ECO_ODB),6_0_shift_before,$(TOP_ECO_SHIFT_HOLD)) && \
+	  $(call top_timing,func,$(TOP_ECO_ODB),6_0_func_before) && \
+	  $(TOP_ECO_MAKE) RUN_SCRIPT=$(TOP_HERE)/flow/thelxinoe_mc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    TOP_ECO_ODB=$(TOP_ECO_ODB) TOP_ECO_SHIFT_HOLD=$(TOP_ECO_SHIFT_HOLD) run && \
+	  $(call top_timing,shift,$(TOP_ECO_RESULTS)/6_0_eco_grt.odb,6_0_shift_grt) && \
+	  $(call top_timing,func,$(TOP_ECO_RESULTS)/6_0_eco_grt.odb,6_0_func_grt); \
+	fi
+	@grep -h "FLW-10[78]" $(addprefix $(TOP_ECO_LOGS)/, \
+	  6_0_shift_before.log 6_0_func_before.log 6_0_eco.log 6_0_shift_grt.log 6_0_func_grt.log)
+	@test -f $(TOP_ECO_RESULTS)/6_1_fill.odb || { echo "thelxinoe_mc: the ECO wrote no fill database"; exit 1; }
+	@if [ ! -f $(TOP_ECO_RESULTS)/6_final.gds ] || \
+	    [ $(TOP_ECO_RESULTS)/6_1_fill.odb -nt $(TOP_ECO_RESULTS)/6_final.gds ]; then \
+	  $(TOP_ECO_MAKE) do-6_report do-gds && \
+	  cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
+	  $(call top_timing,shift,$(TOP_ECO_RESULTS)/6_final.odb,6_3_shift) && \
+	  $(call top_timing,func,$(TOP_ECO_RESULTS)/6_final.odb,6_3_func); \
+	fi
+	@grep -h "FLW-108" $(TOP_ECO_LOGS)/6_3_shift.log $(TOP_ECO_LOGS)/6_3_func.log
+
 # Clock report of the most advanced databases with a tree, the top's and the
-# partition's, whose registers the top is balanced to
-TOP_CLOCK_ODB ?= $(firstword $(wildcard $(addprefix $(TOP_RESULTS)/, 6_final.odb 5_route.odb 4_cts.odb)))
-TOP_CLOCK_SPEF ?= $(wildcard $(TOP_RESULTS)/6_final.spef)
+# partition's, whose registers the top is balanced to. The final database is
+# the ECO variant's, once it exists.
+TOP_CLOCK_ODB ?= $(firstword $(wildcard $(TOP_ECO_RESULTS)/6_final.odb \
+  $(addprefix $(TOP_RESULTS)/, 6_final.odb 5_route.odb 4_cts.odb)))
+TOP_CLOCK_SPEF ?= $(wildcard $(basename $(TOP_CLOCK_ODB)).spef)
 TOP_CLOCK_CH_ODB ?= $(firstword $(wildcard $(TOP_CH_ECO_RESULTS)/6_final.odb \
   $(addprefix $(TOP_CH_RESULTS)/, 6_final.odb 5_route.odb 4_cts.odb)))
 TOP_CLOCK_CH_SPEF ?= $(wildcard $(basename $(TOP_CLOCK_CH_ODB)).spef)

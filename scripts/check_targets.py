@@ -207,6 +207,8 @@ def main():
     parser.add_argument("--top-report", type=Path, default=ROOT / "build/signoff/thelxinoe_mc/report.json")
     parser.add_argument("--partition-final", type=Path,
                         help="the partition's final database, where it lies outside --partition-results (the ECO's)")
+    parser.add_argument("--top-final", type=Path,
+                        help="the top's final database, where it lies outside --top-results (the ECO's)")
     parser.add_argument("--partition", default="mc_channel", help="master of the partition at the top")
     parser.add_argument("--cells", nargs="*", default=[], metavar="LEVEL=FILE",
                         help="cell list (MASTER COUNT) in place of a level's database")
@@ -244,6 +246,8 @@ def main():
                 path = Path(lists[level])
             elif level == "partition" and arguments.partition_final:
                 path = arguments.partition_final
+            elif level == "top" and arguments.top_final:
+                path = arguments.top_final
             else:
                 path = newest(results)
             source, measure = shown(path), lambda path=path, read=read: slvt_share(read(path))

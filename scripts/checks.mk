@@ -11,10 +11,11 @@ CHECK_STAGES = 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place 4_1_cts 4_cts
   5_1_grt 5_2_route 5_3_fillcell 5_route 6_1_fill 6_final
 check_found = $(wildcard $(addprefix $(1)/,$(addsuffix .odb,$(CHECK_STAGES))))
 check_newest = $(if $(call check_found,$(1)),$(firstword $(shell ls -t $(call check_found,$(1)))))
-# The partition's final database is the ECO variant's, once it exists
+# Each level's final database is the ECO variant's, once it exists
 CHECK_CH_ECO_DB ?= build/flow_ch/results/asap7/mc_channel/eco/6_final.odb
 CHECK_CH_DB = $(or $(wildcard $(CHECK_CH_ECO_DB)),$(call check_newest,$(CHECK_CH_RESULTS)))
-CHECK_TOP_DB = $(call check_newest,$(CHECK_TOP_RESULTS))
+CHECK_TOP_ECO_DB ?= build/flow_top/results/asap7/thelxinoe_mc/eco/6_final.odb
+CHECK_TOP_DB = $(or $(wildcard $(CHECK_TOP_ECO_DB)),$(call check_newest,$(CHECK_TOP_RESULTS)))
 
 .PHONY: checks checks-selftest xcheck xcheck-selftest scan-shift scan-shift-top scan-shift-selftest \
   check-targets check-targets-selftest
@@ -92,6 +93,7 @@ scan-shift-selftest:
 CHECK_TARGETS = openroad -no_init -no_splash -python scripts/check_targets.py \
   --partition-results $(CHECK_CH_RESULTS) --top-results $(CHECK_TOP_RESULTS) \
   $(if $(wildcard $(CHECK_CH_ECO_DB)),--partition-final $(CHECK_CH_ECO_DB)) \
+  $(if $(wildcard $(CHECK_TOP_ECO_DB)),--top-final $(CHECK_TOP_ECO_DB)) \
   --partition-report $(CHECK_CH_REPORT) --top-report $(CHECK_TOP_REPORT)
 
 check-targets:

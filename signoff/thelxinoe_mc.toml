@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/flow_top/results/asap7/thelxinoe_mc/base/1_2_yosys.v"
-odb = "build/flow_top/results/asap7/thelxinoe_mc/base/6_final.odb"
-gds = "build/flow_top/results/asap7/thelxinoe_mc/base/6_final.gds"
+odb = "build/flow_top/results/asap7/thelxinoe_mc/eco/6_final.odb"
+gds = "build/flow_top/results/asap7/thelxinoe_mc/eco/6_final.gds"
 
 [[mode]]
 name = "func"

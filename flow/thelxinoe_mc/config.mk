@@ -161,3 +161,12 @@ export UNIQUE_NAMES_TCL = $(TOP_ROOT)/flow/common/unique_names.tcl
 # The flow's make passes TOP_CH_GDS: the ECO variant's layout once it exists.
 TOP_CH_GDS ?= $(TOP_ROOT)/build/flow_ch/results/asap7/mc_channel/base/6_final.gds
 export ADDITIONAL_GDS = $(TOP_CH_GDS)
+
+# ECO
+export HOLD_DELAY_CELL = HB1xp67_ASAP7_75t_L
+# Shift hold was -176 ps at SS in route run 4's sign-off, so shift endpoints
+# take the longest of the hold cells, at most six a pin
+export SHIFT_HOLD_CELL = HB4xp67_ASAP7_75t_R
+export SHIFT_HOLD_CELLS_MAX = 6
+# The timing sessions of each mode also read the typical corner
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RAM_LIBS) $(TOP_VIEWS)/mc_channel_typical.lib

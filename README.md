@@ -97,6 +97,7 @@ It also needs OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Open
 | `make ch-place`, `make top-place` | each level through global placement, a database after each stage |
 | `make ch-final`, `make top-final` | each level to GDS, a database after each stage; a stage is redone when its inputs' content changes |
 | `make ch-eco` | after `ch-final`, the partition's ECO on its final database and extraction (clock leaves, slew, setup and hold), routed and written to GDS as the flow variant `eco` |
+| `make top-eco` | after `top-final`, the top's ECO on its final database and extraction (SRAM clock lead, slew, setup, hold in both modes), routed and written to GDS as the flow variant `eco`; the shift mode is timed in sessions of its own before and after |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and every own check below (hours, outside CI) |
 | `make checks` | X check, scan shift of both levels, target check |
 | `make top-clock` | clock report: insertion, skew within each partition and across the hierarchy, regional gate outputs, gate-enable slacks, at SS and FF |
