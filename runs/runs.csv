@@ -39,3 +39,5 @@ thelxinoe_mc_route_4,thelxinoe_mc,5_1_grt,0.0053,0.0,0.0041,0,,,66598,8dfb668,fr
 thelxinoe_mc_route_4,thelxinoe_mc,6_final,,,,,2282,,,6acfda7,three router passes (133 min on 6 threads; 20.2 GB); clock report FAIL on SRAM leads 58.0-111.9 ps at SS; sign-off stopped with the machine: func hold -5.1 ps at FF, shift hold -176 ps at SS, 71 slew pins, 73 lvs shorts; database lost
 thelxinoe_mc_grt_5,thelxinoe_mc,4_1_cts,-0.0216,-0.1385,-0.0010,,,121049,,ac4a27e,trial on partition route 8 global-route views; placement estimates; tree builder cloned nothing; SRAM leads predicted 42.8-59.5 ps
 thelxinoe_mc_grt_5,thelxinoe_mc,5_1_grt,,,,206,,,,ac4a27e,stopped with GRT-0116 after 30 extra rounds: overflow in the south channel below the DFI pins, from the top's DFI port buffers
+mc_channel_route_8,mc_channel,5_1_grt,0.0050,0.0,-0.0166,0,,14939,95966,6acfda7,synthesis to global routes on 8 threads; same figures as global-routing run 9 on 4
+mc_channel_route_8,mc_channel,6_final,-0.0558,-1.6736,-0.0113,,8336,14939,,6acfda7,two router passes (70 and 91 min; 33.5 GB); flow extraction; setup on u_wr_path.line_read's enable net; ECO on ac4a27e stopped in setup repair with GRT-0703 at -5.8 ps
