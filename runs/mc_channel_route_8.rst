@@ -82,5 +82,34 @@ On route run 7's database the same stage ran through.
 The partition's global-routing stage legalises once more after its last repair on global routes, so a cell can stand off the route that was stored for it, and the router's guides then no longer meet its pin; which net it was, the message does not say.
 The stage needs the incremental router started on routes that meet every pin, either by routing the design globally again in the stage or by taking the routes of the changed nets off before the repairs, and it has not run to its end on this layout.
 
+Checks before the ECO
+---------------------
+
 Sign-off of this layout was not run as a whole, since it is to be judged after its ECO.
-``make scan-shift`` on its final netlist passes (4 chains, 19,103 flops), and sign-off's equiv check, run alone on the final database, passes.
+The committed configuration reads the ECO's database, so these checks read this one through a copy of it that names the flow's base variant (35161a5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure
+   * - structure, equiv
+     - pass
+     -
+   * - rtl
+     - passes; fails only on asking to remove its pending row
+     - route run 7 had 5,184 differing registers from folded array names
+   * - slack, both modes
+     - open
+     - setup -55.8 ps at SS (109 endpoints), output setup -6.6 ps (4 ``ret_beat`` outputs), hold -4.7 ps at FF (20 endpoints, ``wbf_data[10]`` into ``u_wr_path.pin_data[10]``)
+   * - electrical
+     - open
+     - 145 slew pins at SS, 61 at TT, 95 at FF (worst ``place13768/A`` at 362 ps)
+   * - ``make scan-shift``
+     - pass
+     - 4 chains, 19,103 flops
+
+The rtl check needed 32 minutes alone. Mapping the arrays to registers ahead of synthesis kept the element names of the one-dimensional arrays, and the check pairs the two-dimensional ones (``staging``, ``order``, ``syndrome_data``), whose inner index is folded into the bit index, without a miss.
+The clocks check had not reported when this record was written.
+Not run on this layout: drc, lvs, routing, gatesim, clocks and the rest of a whole run.

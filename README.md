@@ -34,9 +34,9 @@ Sign-off verdicts:
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, partition | positive | -55.8 ps (116 endpoints) on the flow's extraction of route run 8, on `u_wr_path.line_read`'s enable net into `fetched`; the ECO's setup repair had reached -5.8 ps when it stopped; sign-off on route run 7: -99.1 ps | final report of route run 8; `make ch-eco` log on it |
-| Hold at FF, partition | positive | -11.3 ps (99 endpoints) on the flow's extraction of route run 8; sign-off on route run 7: -16.4 ps on top-side inputs | final report of route run 8; sign-off of mc_channel on 6028c52 |
-| Slew, partition | 320 ps | 145 pins over at SS on the flow's extraction of route run 8; sign-off on route run 7: 169 | `make ch-eco` log on route run 8; sign-off of mc_channel on 6028c52 |
+| Setup at SS, partition | positive | -55.8 ps (109 of 38,318 endpoints), `u_wr_path.line_read`'s enable net into `fetched`; output setup -6.6 ps on `ret_beat`; the ECO's setup repair had reached -5.8 ps when it stopped | sign-off `--only slack,electrical,clocks` on route run 8 before its ECO (35161a5); `make ch-eco` log |
+| Hold at FF, partition | positive | -4.7 ps (20 endpoints, `wbf_data[10]` into `u_wr_path.pin_data[10]`), both modes | sign-off `--only slack,electrical,clocks` on route run 8 before its ECO |
+| Slew, partition | 320 ps | 145 pins over at SS, 61 at TT, 95 at FF | sign-off `--only slack,electrical,clocks` on route run 8 before its ECO |
 | Setup at SS, top | positive | passes in both modes | sign-off of thelxinoe_mc on 6acfda7, route run 4 |
 | Hold, top | positive | func -5.1 ps at FF (1 endpoint), -0.3 ps at SS; shift -176 ps at SS (107 endpoints, `u_cfg_sync.response_data` into `u_ahb_slave.ahb_hrdata`), -61 ps at FF | sign-off of thelxinoe_mc on 6acfda7, route run 4 |
 | Slew, top | 320 ps | 71 pins over at SS, most on one scan-enable branch | sign-off of thelxinoe_mc on 6acfda7, route run 4 |
@@ -73,14 +73,14 @@ Closed:
 - scan shift of the final netlists: every chain returns its pattern, 4 chains and 19,103 flops in the partition (route run 8), 4 chains and 18,949 flops at the top (route run 4)
 - flat timing across the hierarchy as a script (`make flat-timing`), and the other own checks, each seen to fail on its bad inputs
 - the partition's mutants (26 of 30 and 14 of 20), and a bench case for the top's mutant 27
+- the partition's `rtl` check, which passes on route run 8's final netlist now that register arrays are mapped ahead of synthesis (`signoff run --only structure,equiv,rtl` on 35161a5, with structure and equiv passing too); its pending row is removed
 
 Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
 - the ECO stages (`make ch-eco`, `make top-eco`), which the views, the merged GDS, sign-off and the own checks read: the partition's stopped on route run 8 with GRT-0703 in setup repair, since the incremental router met a stored route that reaches none of its net's pins, and the top's has run only up to detailed routing, on global routes
 - the partition's sign-off on route run 8 after its ECO, and the top's rebuild from synthesis on it, with its ECO and sign-off
 - detailed routing at both levels, which lvs and routing show as shorts and rule misses and drc as rule items
-- partition timing after routing: setup on `u_wr_path.line_read`'s enable net into `fetched` and `ret_data`, hold at FF on top-side inputs, and slew, for the ECO stage
-- the partition's `rtl` check, which failed on folded array names before arrays were mapped ahead of synthesis; two-dimensional arrays (`staging`, `order`, `syndrome_data`) still fold their inner index into the bit index
+- partition timing after routing: setup on `u_wr_path.line_read`'s enable net into `fetched` and `ret_data`, output setup on `ret_beat`, hold at FF on `wbf_data` inputs, and slew, for the ECO stage
 - the top's shift hold between the `mc_clk` and `hclk` trees, which the functional constraints do not time; the top's ECO stage repairs it in its own shift-mode session
 - the SRAM lead: the tree stage's estimate misses the routed lead by up to 53 ps, so the top's ECO trims it on the routed database
 - the top's DFI port buffers, which in trial run thelxinoe_mc_grt_5 spread along the 4.32 um channel below the partitions and overflowed global routing there
