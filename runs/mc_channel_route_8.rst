@@ -110,6 +110,6 @@ The committed configuration reads the ECO's database, so these checks read this 
      - pass
      - 4 chains, 19,103 flops
 
-The rtl check needed 32 minutes alone. Mapping the arrays to registers ahead of synthesis kept the element names of the one-dimensional arrays, and the check pairs the two-dimensional ones (``staging``, ``order``, ``syndrome_data``), whose inner index is folded into the bit index, without a miss.
+The rtl check needed 32 minutes alone. Mapping the arrays to registers ahead of synthesis kept the element names of the one-dimensional arrays, and the check passes with the two-dimensional ones (``staging``, ``order``, ``syndrome_data``) still folding their inner index into the bit index.
 The clocks check had not reported when this record was written.
 Not run on this layout: drc, lvs, routing, gatesim, clocks and the rest of a whole run.
