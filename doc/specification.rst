@@ -700,7 +700,7 @@ Each partition is tested where it stands, inside the top.
    * - ``+test=timing``
      - each channel programmed with its own slower timings, every DRAM command gap held to the programmed value, writes to one bank group at a time spaced by tCCD_L alone, a full release queue of row misses in even bank groups beside idle odd ones
    * - ``+test=lru``
-     - a hit on one line of a full set while the install of a third line is on its way, then writes that show which way the install replaced
+     - a hit on one line of a full set while the install of a third line is on its way, then writes that show which way the install replaced (the same case opens the ownership run, since sign-off takes at most twelve runs)
    * - ``+test=refresh``
      - short refresh intervals under row-miss reads that keep each subchannel's queue filled, four intervals without REFab on every subchannel, also where the reads start after the subchannel idled beside one whose release and write queues wait for their lines
 
@@ -709,6 +709,5 @@ Beyond the testbench we run a scan shift simulation through every chain, a short
 Status
 ------
 
-The RTL is frozen at commit e103fe4, the last commit that changed ``rtl/``.
-Both levels went through layout and sign-off on it.
-A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit e103fe4 for the first layouts of both levels.
+Every later RTL change has a reason from a report, a review or a failing test, named in its commit, and the last one is the least-recently-used fix of the ownership cache.

@@ -1284,6 +1284,14 @@ module tb_thelxinoe_mc;
     for (int c = 0; c < CHANNELS; c++)
       set_hold(c, 0, 0);
 
+    case_name("hit_before_install");
+    fork
+      hit_before_install(0);
+      hit_before_install(1);
+      hit_before_install(2);
+      hit_before_install(3);
+    join
+
     case_name("least_recently_used_way");
     fork
       least_recent_owner(0);

@@ -147,26 +147,35 @@ module own_cache #(
   );
 
   // LRU BITS
-  // Each bit names the way to replace next in its set.
+  // Each bit names the way to replace next in its set. A lookup's hit counts in
+  // the cycle its read data returns, and an engine write to the same set in that
+  // cycle is the more recent use.
   logic [255:0] lru;
+  logic         s2_valid;
+  logic         s2_read;
+  logic [28:0]  s2_addr;
+  logic         s2_hit;
+  logic         s2_replace;      // the way that the hit leaves to be replaced
   logic         s3_valid;
   logic         s3_read;
   logic         s3_hit;
-  logic         s3_way;
-  logic [7:0]   s3_set;
+  logic         engine_lru;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lru <= '0;
     end else begin
-      if (s3_valid && s3_read && s3_hit) begin
-        lru[s3_set] <= ~s3_way;
+      if (s2_hit) begin
+        lru[s2_addr[7:0]] <= s2_replace;
       end
       if (engine_write) begin
         lru[engine_addr[7:0]] <= ~engine_way;
       end
     end
   end
+
+  // The engine's choice also sees a hit to its set that is not yet in the bits.
+  assign engine_lru = (s2_hit && s2_addr[7:0] == engine_addr[7:0]) ? s2_replace : lru[engine_addr[7:0]];
 
   // Replace the matching way, else an invalid way, else the LRU way.
   function automatic logic pick_victim(input logic [31:0] way0, input logic [31:0] way1,
@@ -195,8 +204,6 @@ module own_cache #(
   logic                    buffer_way   [BUFFER_SETS];   // way to replace
   logic [28:0]             buffer_kept  [BUFFER_SETS];   // the other way, spare bits dropped
 
-  logic                    s2_read;
-  logic [28:0]             s2_addr;
   logic                    same_index;
   logic                    fill_valid;
   logic [7:0]              fill_set;
@@ -212,9 +219,12 @@ module own_cache #(
   assign same_index   = s2_addr[INDEX_BITS-1:0] == engine_addr[INDEX_BITS-1:0];
   assign drop_valid   = engine_write & s2_read & ~same_index;
 
+  // After a hit the buffer names the other way, since an update of the hit line
+  // itself finds that line in the kept way and reads the set first.
   always_comb begin
     logic victim;
-    victim     = pick_victim(ram_read[31:0], ram_read[63:32], s2_addr[28:8], lru[s2_addr[7:0]]);
+    victim     = s2_hit ? s2_replace
+                        : pick_victim(ram_read[31:0], ram_read[63:32], s2_addr[28:8], lru[s2_addr[7:0]]);
     fill_valid = s2_read;
     fill_set   = s2_addr[7:0];
     fill_way   = victim;
@@ -291,7 +301,7 @@ module own_cache #(
   assign old_way0 = ram_read[31:0];
   assign old_way1 = ram_read[63:32];
   assign new_way  = {1'b1, engine_owned, engine_owner, engine_addr[28:8], 3'b000};
-  assign victim   = pick_victim(old_way0, old_way1, engine_addr[28:8], lru[engine_addr[7:0]]);
+  assign victim   = pick_victim(old_way0, old_way1, engine_addr[28:8], engine_lru);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -338,8 +348,6 @@ module own_cache #(
   end
 
   // LOOKUP PIPELINE
-  logic        s2_valid;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
@@ -363,14 +371,14 @@ module own_cache #(
   logic s3_owned;
   logic [5:0] s3_owner;
 
-  assign hit0 = old_way0[VALID_BIT] & (old_way0[23:3] == s2_addr[28:8]);
-  assign hit1 = old_way1[VALID_BIT] & (old_way1[23:3] == s2_addr[28:8]);
+  assign hit0       = old_way0[VALID_BIT] & (old_way0[23:3] == s2_addr[28:8]);
+  assign hit1       = old_way1[VALID_BIT] & (old_way1[23:3] == s2_addr[28:8]);
+  assign s2_hit     = s2_valid & s2_read & (hit0 | hit1);
+  assign s2_replace = hit0;
 
   always_ff @(posedge clk) begin
     s3_read  <= s2_read;
-    s3_set   <= s2_addr[7:0];
     s3_hit   <= hit0 | hit1;
-    s3_way   <= ~hit0;
     s3_owned <= hit0 ? old_way0[OWNED_BIT] : old_way1[OWNED_BIT];
     s3_owner <= hit0 ? old_way0[29:24] : old_way1[29:24];
   end
