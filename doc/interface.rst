@@ -645,7 +645,7 @@ Top registers
      - 15:0
      - RW
      - 256
-     - idle cycles before an allowed channel enters self-refresh
+     - idle cycles before an allowed channel enters self-refresh (it enters after ``SR_IDLE`` + 1 idle cycles in a row)
    * - 0x00C
      - ``STATUS``
      - 3:0
@@ -665,7 +665,10 @@ Top registers
      - 0
      - ownership cache of channel c initialized (bit 8+c)
 
-A channel is idle when its port holds no request, its partition has returned every credit, no read beat or snoop waits in the top and no write-buffer slot is in use.
+A channel is idle when its port holds no request, its partition has returned every credit, no read beat or snoop waits in the top, no write-buffer slot is in use and its ownership cache has no update waiting.
+The idle count runs only while the channel's DRAM is initialized and no request or register access is waiting for it.
+The top registers are held in ``cfg_sync``, and neither ``ahb_slave`` nor ``clk_ctrl`` holds a register of its own.
+``ID`` and ``STATUS`` ignore writes.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -684,7 +687,7 @@ Partition registers
      - 0
      - W
      - 0
-     - ``INIT_START``, writing 1 starts DRAM initialization; reads 0
+     - ``INIT_START``, writing 1 starts DRAM initialization. Reads 0, and a write after initialization has started is ignored
    * - 0x04
      - ``STATUS``
      - 0
@@ -738,7 +741,7 @@ Partition registers
      - 3:0, 11:8
      - RW
      - 4, 1
-     - core writes start draining at the high mark and stop at the low mark, and also drain while no read or I/O entry waits
+     - core writes start draining at the high mark (bits 3:0) and stop at the low mark (bits 11:8). They also drain while no read or I/O entry waits, and at once while a request waits on a core write to its line
    * - 0x20
      - ``PARK_TIMEOUT``
      - 15:0
@@ -768,15 +771,17 @@ Partition registers
      - 15:0, 31:16
      - RO, write clears
      - 0
-     - ownership vote errors, broadcast parks that timed out
+     - ownership vote errors (probe reads included) and broadcast parks that timed out, each saturating
    * - 0x34
      - ``ERR_LINE``
      - 28:0
      - RO
      - 0
-     - line address of the last uncorrectable or ownership error
+     - line address of the last burst read back uncorrectable or with an ownership vote error, probe reads included (a timed-out park does not set it)
 
 Timing registers must be written before ``INIT_START``.
+A second initialization needs ``mc_rst_n``.
+The two ECC counters count returned lines, so the probe read of a write is not counted in them.
 
 Partition boundary
 ------------------
