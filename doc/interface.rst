@@ -330,7 +330,7 @@ AHB-Lite slave (``ahb_``)
    * - ``ahb_htrans``
      - in
      - 2
-     - transfer type (IDLE, BUSY, NONSEQ, SEQ)
+     - transfer type (IDLE, BUSY, NONSEQ, SEQ). Only bit 1 is read, since NONSEQ and SEQ both start a transfer
    * - ``ahb_hwrite``
      - in
      - 1
@@ -968,10 +968,45 @@ The tables give the partition's direction.
      - out
      - 146
      - per subchannel 73 bits, the even beat in 39:0 and bits 32:0 of the odd beat in 72:40 (subchannel 1 in 145:73), since spare lanes 39:33 are written 0
-   * - other ``dfi_*``
-     - as above
-     -
-     - DFI channel without the channel digit, and without ``dfi_cs_p1``, which the top drives high
+   * - ``dfi_reset_n``
+     - out
+     - 1
+     - DRAM ``RESET_n``
+   * - ``dfi_cs_p0``
+     - out
+     - 2
+     - ``CS_n`` of phase 0 per subchannel (the top drives ``dfi<c>_cs_p1`` high)
+   * - ``dfi_wrdata_en_p0``, ``dfi_wrdata_en_p1``
+     - out
+     - 2
+     - write data enable per subchannel
+   * - ``dfi_rddata_en_p0``, ``dfi_rddata_en_p1``
+     - out
+     - 2
+     - read data enable per subchannel
+   * - ``dfi_rddata_w0``, ``dfi_rddata_w1``
+     - in
+     - 160
+     - as at the top, with the spare lanes 39:33 of each odd beat unread
+   * - ``dfi_rddata_valid_w0``, ``dfi_rddata_valid_w1``
+     - in
+     - 2
+     - read data valid per subchannel
+   * - ``dfi_init_start``, ``dfi_init_complete``
+     - out, in
+     - 1
+     - PHY initialization request and done
+   * - ``dfi_ctrlupd_req``, ``dfi_ctrlupd_ack``
+     - out, in
+     - 1
+     - controller-initiated update
+   * - ``dfi_phyupd_req``, ``dfi_phyupd_ack``
+     - in, out
+     - 1
+     - PHY-initiated update
+
+The DFI ports are the top's without the channel digit, narrowed where the top ties constant bits (CA[13:11] of phase 0, CA[13:12] of phase 1, ``CS_n`` of phase 1 and the odd beats' spare lanes).
+In the RTL both levels tie ``scan_out`` low, and the chains exist only in the netlists, where the flow stitches them after placement (Integration, section "Scan chains").
 
 The top keeps one credit count per class, reset to ``QUEUE_DEPTH``, and one for ``ret_`` and ``oev_`` beats, reset to ``RET_CREDITS`` and ``OEV_CREDITS``.
 At most one ``cfg_`` access is outstanding per partition.
@@ -981,7 +1016,7 @@ The top frees a slot once both fetched beats have left.
 Self-refresh handshake
 ~~~~~~~~~~~~~~~~~~~~~~
 
-#. An allowed channel that has been idle for ``SR_IDLE`` cycles closes its port and raises ``pm_sr_req``.
+#. An allowed channel that has been idle for ``SR_IDLE`` + 1 cycles closes its port and raises ``pm_sr_req``.
 #. Once its queues, return slots and park places are empty, the partition closes every bank, issues ``SRE`` on both subchannels, waits 8 cycles and raises ``pm_sr_ack``; ``pm_ready`` is low from the ``SRE``.
 #. The top sees ``pm_sr_ack`` and, with its forwarding pipeline toward the partition empty and every valid and credit from the partition low, stops ``ch_clk``.
 #. A request at the port's input (``req_valid``) or a register access to the channel wakes it: the top opens the gate, waits 4 cycles and drops ``pm_sr_req``.
