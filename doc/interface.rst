@@ -741,7 +741,7 @@ Partition registers
      - 3:0, 11:8
      - RW
      - 4, 1
-     - core writes start draining at the high mark (bits 3:0) and stop at the low mark (bits 11:8). They also drain while no read or I/O entry waits, and at once while a request waits on a core write to its line
+     - high mark (bits 3:0) and low mark (bits 11:8) of the core write drain, as in Requests to one bank
    * - 0x20
      - ``PARK_TIMEOUT``
      - 15:0
@@ -1039,6 +1039,19 @@ Reset behaviour
 Ordering
 --------
 
+Requests are ordered within a channel, in the order in which its mesh-stop port accepts them.
+Requests to different channels, and requests to different lines of one channel, have no order between them: reads return in any order and posted writes land in any order.
+
+Requests to one line
+~~~~~~~~~~~~~~~~~~~~
+
+A new request compares its line with every queue entry, every occupied return slot and park place, and the request accepted in the cycle before it.
+It is not issued until every older request to its line that it found has finished.
+A read finishes when its data or error status has been returned, a read for ownership when its write-back has been issued or cancelled, and a write when its ``WR`` command has been issued.
+A parked request has not finished, so it holds back every newer request to its line.
+A release needs no lookup, is never held back by an older request, and holds back every newer request to its line until it is written.
+These are rules 1 and 2 of Ownership protocol models, section Rules.
+
 .. list-table::
    :header-rows: 1
 
@@ -1046,8 +1059,20 @@ Ordering
      - Outcome
    * - two requests to one line, neither a release
      - they complete in arrival order: a read returns the data of every older write to the line and of none newer
+   * - a read (``RD``, ``IORD``) after a write (``WR``, ``IOWR``)
+     - the read is issued after the write's ``WR`` command and returns the written data. A read that waits on a core write starts the write drain at once
+   * - a write after a write
+     - the younger write is issued after the older one's ``WR``, so the line holds the younger write's data
+   * - a write after a read
+     - the write is issued after the read's data has been returned, and the read returns the data from before the write
+   * - a read for ownership after a pending write
+     - the ``RDO`` waits for the write's ``WR``, including a write that first probes the line or waits on an owner, then returns the written data, and its agent owns the line from that return. The write-back with the bit set is issued only after the install of the new owner has been sent toward the cache (rule 4)
+   * - a write after a pending read for ownership
+     - the write waits until the write-back has been issued or cancelled. A write from another agent then finds the line owned, snoops the owner and waits for its release. A write from the owner is written with the bit set when its lookup named it as owner, and otherwise parks behind a broadcast snoop, as a read by the owner does (rule 8)
    * - a release and an older request to its line
-     - the release does not wait; a read that has not issued when the release is written returns the release's data, one that has issued returns the data before it (the order is free for a read racing the release)
+     - the release does not wait. A read that has not issued when the release is written returns the release's data, and one that has issued returns the data before it (the order is free for a read racing the release)
+   * - a request after a release of its line
+     - the request waits until the release is written and sees the release's data
    * - a release and an unissued ownership write-back of its line
      - the write-back is cancelled
    * - a parked request and the release of its line
@@ -1060,6 +1085,47 @@ Ordering
      - as in Reset behaviour
    * - two register accesses
      - performed one at a time, in order
+
+Requests to one bank
+~~~~~~~~~~~~~~~~~~~~
+
+Requests to different rows of one bank are requests to different lines, so no order holds between them.
+Each queue entry and return slot follows the state of its own bank and asks for the command it needs next: ``RD`` or ``WR`` when its row is open, ``PREpb`` when the bank is open on another row, and ``ACT`` when the bank is closed.
+A row stays open after its access, and the bank is closed only by a request to another of its rows or by the ``PREab`` ahead of a refresh or of self-refresh.
+
+The handler issues at most one command a cycle for the channel, and takes the first candidate in this order:
+
+#. refresh and self-refresh commands (``PREab``, ``REFab``, ``SRE``, ``SRX``), subchannel 0 before subchannel 1
+#. a release
+#. a command of a return slot: the replay of a parked request, an ownership write-back, or the write of a request that probed its line
+#. an I/O request
+#. a core write, while writes are draining
+#. a core read
+
+Within one class the oldest entry whose command is legal in that cycle is taken.
+A younger request to an open row can therefore pass an older one whose ``PREpb`` or ``ACT`` still waits on bank timing, and an older row miss whose ``PREpb`` has become legal closes the row that a younger hit would have used.
+Two streams to different rows of one bank alternate ``PREpb``, ``ACT`` and the data command, each held by the timing registers of their bank, and the throughput falls as in Specification, section "Throughput".
+Because readiness is registered, a command is not taken in the two cycles after a command to the same bank of its subchannel.
+
+Lower classes are kept from pushing back a release or an I/O write that waits on its bank:
+
+* While a release or an I/O write waits for its ``PREpb`` to become legal, no request of a lower class is given ``RD`` or ``WR`` to that bank. One such bank is held per subchannel at a time.
+* While an I/O write with its row open waits for ``T_RTW``, no core request is given ``RD`` in its subchannel.
+* While a release whose data is present waits to issue, no read is issued in its subchannel (rule 10).
+
+Core writes are taken only while writes are draining.
+Draining starts when the core write queue reaches the high mark of ``WRITE_DRAIN``, when writes are queued and no core read or I/O entry is, or at once when a request waits on a core write to its line, and it stops at the low mark.
+
+I/O requests
+~~~~~~~~~~~~
+
+``IORD`` and ``IOWR`` share the I/O queue (class 1), with its own ``QUEUE_DEPTH`` entries and credits.
+Its ready bit needs more than ``RELEASE_RESERVE`` free write-buffer slots, also for an I/O read.
+
+* I/O requests are served after releases and return-slot commands and ahead of every core request, and I/O writes do not wait for the write drain.
+* Among the I/O entries whose command is legal, the agent next after the agent served last, by source number and wrapping from 63 to 0, goes first, and the entries of one agent go oldest first. The order is registered, so it follows the last served agent one cycle late, and agent 0 is first after reset.
+* An I/O write whose lookup found the line unowned is written without a probe, and one that missed the cache probes the line first, as a core write does.
+* The line ordering above and the ownership outcomes below hold for I/O requests as for core requests. An ``IORD`` never takes ownership.
 
 Ownership
 ---------
