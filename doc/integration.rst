@@ -215,3 +215,253 @@ The static IR-drop limit is 2.5% per rail, measured from those feed points, and 
 
 The drop of the chip's own grid up to its bumps adds to these.
 Neither level's drop has been measured on the present design.
+
+Port budgets
+------------
+
+The chip must meet the block's port budgets, which the block was closed to.
+Each delay is counted from the mean clock arrival at the block's registers, since the constraints refer every port delay to the register clock pin nearest that mean once the tree is built.
+The chip's clocks on the far side of these ports must therefore be aligned with that arrival, not with the clock pin, and it lies about one insertion delay after the pin (543.0 ps at SS and 368.6 ps at FF in the clock report of thelxinoe_mc routing, run 4).
+Every input is driven by a ``BUFx2`` and every output loaded with 10 fF.
+
+.. list-table:: Top, in ns
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mode
+     - Input max
+     - Input min
+     - Output max
+     - Output min
+   * - ``ms<c>_``
+     - ``mc_clk``
+     - ``func``
+     - 0.450
+     - 0
+     - 0.500
+     - 0
+   * - ``dfi<c>_``
+     - ``mc_clk``
+     - ``func``
+     - 0.400
+     - 0
+     - 0.450
+     - 0
+   * - ``ahb_``
+     - ``hclk``
+     - ``func``
+     - 1.250
+     - 0
+     - 1.250
+     - 0
+   * - ``mc_rst_n``, ``hresetn``
+     - ``mc_clk``, ``hclk``
+     - ``func``
+     - 0.450
+     - 0
+     -
+     -
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``mc_clk``
+     - ``func``
+     - 0.450
+     - 0
+     - 0.500
+     - 0
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``hclk``
+     - ``func``
+     - 0.450
+     - 0
+     - 0.500
+     - 0
+   * - every port but the clocks, ``scan_mode``, ``scan_en`` and the resets
+     - ``scan_clk``
+     - ``shift``
+     - 3.000
+     - 0
+     - 3.000
+     - 0
+
+In ``func``, ``scan_mode`` and ``scan_en`` are held at 0 for sign-off, and the scan ports are timed for hold only.
+The resets are also bounded to one ``mc_clk`` period (1.111 ns) from their pins, without clock latency and without a hold check, because they are released through the block's synchronizers.
+In ``shift``, ``scan_mode`` and ``scan_en`` are held at 1 and both resets inactive.
+
+.. list-table:: Partition, in ns
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mode
+     - Input max
+     - Output max
+   * - ``dfi_``
+     - ``ch_clk``
+     - ``func``
+     - 0.460
+     - 0.510
+   * - every other port
+     - ``ch_clk``
+     - ``func``
+     - 0.833
+     - 0.833
+   * - every port but ``scan_en``
+     - ``scan_clk`` on ``ch_clk``
+     - ``shift``
+     - 3.000
+     - 3.000
+
+The partition's DFI budgets are the top's plus 60 ps for the port buffer and its stub, and every other partition port gets 75% of the period outside, with minimum delays of 0 throughout.
+
+On global routes of thelxinoe_mc global routing, run 6, the worst functional setup at SS was -0.3 ps, on a mesh-stop input (``ms2_req_opcode[2]`` into ``u_wbuf2``), from estimates.
+The port budgets have not been timed on the present design.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source and pin
+     - Use
+   * - ``mc_clk``
+     - 1.111 ns (900 MHz)
+     - memory PLL in the keep-out, south edge at the die's centre
+     - every channel and the top's ``mc_clk`` logic
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - configuration fabric, west edge
+     - AHB slave and the ``hclk`` side of the register crossing, asynchronous to ``mc_clk``
+   * - ``scan_clk``
+     - 10 ns (100 MHz)
+     - tester, west edge
+     - shift only
+   * - ``scan_mode``
+     - static
+     - west edge
+     - 1 selects ``scan_clk`` at both clock roots and holds every clock gate open
+
+``mc_clk`` runs from its pin up through the keep-out to a root mux and root buffer on the keep-out's north edge, and from there on the block's own trunk of placed buffers on M6 and M7 to the two gate channels.
+Each gate channel holds the regional gates of its two partitions, and each gate drives one ``ch_clk`` pin.
+The chip brings the PLL output to the pin without a tree of its own, since the block's tree starts at the pin.
+``hclk`` has its port buffer and root mux beside its pin on the west edge.
+``scan_mode`` is static. It must be 0 in functional operation and may change only while the clocks are stopped, because the root muxes are plain logic without glitch protection (ASAP7 has no clock mux cell).
+
+.. list-table:: Clock report (``make top-clock`` on thelxinoe_mc routing, run 4, with the partition of mc_channel routing, run 7)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - SS
+     - FF
+   * - ``mc_clk`` insertion delay
+     - at most 600 ps
+     - 543.0 ps
+     - 368.6 ps
+   * - skew within a partition
+     - 80 ps
+     - 51.6 ps
+     - 47.5 ps
+   * - skew across the hierarchy
+     - 100 ps
+     - 68.8 ps
+     - 57.0 ps
+   * - regional gate outputs
+     - within 25 ps
+     - 0.6 ps
+     -
+   * - SRAM clock ahead of its input registers
+     - 40 to 60 ps
+     - 58.0 to 111.9 ps (missed)
+     -
+
+The clock report has not been run on the present design.
+
+Resets
+------
+
+Both resets are active low, may be asserted at any time, asynchronously, and are released through one two-flop synchronizer per domain inside the block, so the chip needs no synchronizer of its own.
+Every functional register resets synchronously, because the ASAP7 scan flops have no asynchronous reset, so both clocks must run while their reset is asserted.
+The reset synchronizers are the only flops that see the raw resets, and they are kept off the scan chains.
+
+At power-on:
+
+#. Hold ``scan_mode`` and ``scan_en`` at 0.
+#. Start ``mc_clk`` and ``hclk``, and assert ``mc_rst_n`` and ``hresetn``.
+#. Keep both asserted with the clocks running. The testbench holds them for 24 ``mc_clk`` cycles, which is the length that has been verified.
+#. Release them, in either order.
+
+The top's ``mc_clk`` logic leaves reset on the second ``mc_clk`` edge after ``mc_rst_n`` rises, and each partition two edges later, through a register in the top (``ch_rst_n``) and one at its own boundary.
+The ownership caches then sweep their SRAMs for 256 cycles.
+The ``hclk`` side leaves reset on the second ``hclk`` edge after ``hresetn`` rises, and the AHB slave is open from then, though an access taken in its first seven cycles waits for their end before it crosses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Resets
+     - Leaves alone
+     - The chip must
+   * - ``mc_rst_n``
+     - all ``mc_clk`` logic of the top and the four partitions, every outstanding request, write beat and response, the ownership caches, and the DRAM state (``dfi_reset_n`` low until initialization). The regional gates reset open
+     - the ``hclk`` side. An AHB access waiting on the ``mc_clk`` side is performed on the reset register state after the release
+     - discard every beat it still holds for the block, not resend a request that was outstanding at the reset, and initialize the DRAM again
+   * - ``hresetn``
+     - the AHB slave and the ``hclk`` side of the register crossing
+     - all traffic, the ``mc_clk`` side and the held address and data of the crossing. An access that had already crossed completes there
+     - nothing, since a new access waits until the ``mc_clk`` side reports no access pending
+
+The DRAM commands issued in the first eight cycles of ``mc_rst_n`` are still legal DDR5 commands, and ``CS_n`` is high from then on, so a reset in mid-traffic leaves the DRAM in a legal state.
+Memory contents, ownership bits included, are undefined after ``mc_rst_n`` until written.
+
+DRAM initialization
+-------------------
+
+Initialization is started by software, channel by channel, over the AHB slave.
+Partition c's registers are at byte address 0x400 + 0x100 c plus the offset, and the top's at 0x000 plus the offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Address
+     - Effect
+   * - 1
+     - write ``TIMING0`` to ``TIMING4``, and ``WRITE_DRAIN``, ``PARK_TIMEOUT`` and ``DFI_UPDATE`` where the reset values do not fit
+     - 0x08 to 0x24
+     - the reset values fit DDR5-3600 with 16 Gb x4 devices. ``WLAT`` must be at least 10
+   * - 2
+     - write 1 to ``CTRL.INIT_START``
+     - 0x00
+     - the partition holds ``dfi_reset_n`` low for 16 more cycles, releases it and waits 32 cycles, then raises ``dfi_init_start`` until ``dfi_init_complete`` is high
+   * - 3
+     -
+     -
+     - it issues ``MRW`` to mode register 0 on both subchannels with operand ``RLAT`` + 1 and waits 16 cycles
+   * - 4
+     - read ``STATUS`` until ``INIT_DONE`` (bit 0) is 1
+     - 0x04
+     - ``INIT_BUSY`` (bit 1) reads 1 during steps 2 and 3. At ``INIT_DONE`` refresh starts and the partition raises ``pm_ready``
+   * - 5
+     - read the top's ``STATUS`` until bits c and 8 + c are 1
+     - 0x00C
+     - the channel's mesh-stop port is open
+   * - 6
+     - write ``SR_IDLE`` and ``SR_CTRL`` to allow self-refresh, if wanted
+     - 0x008, 0x004
+     - an idle channel then enters self-refresh on its own
+
+The partition waits for ``dfi_init_complete`` without a time limit, so a PHY that never completes leaves the channel closed and ``INIT_BUSY`` set.
+``INIT_START`` acts once after each ``mc_rst_n``, and ``RLAT`` must not be changed after initialization, because the DRAM keeps the latency it was given.
+
+PHY
+---
+
+The return slots are sized for a PHY that returns the first read beat within 6 cycles of ``dfi_rddata_en`` (Specification, section "Return slots").
+A slower PHY works, but lowers the throughput.
+Update handshakes follow Interface, section "DFI update handshakes".
+The 40 constant DFI bits of each channel (CA[13:11] of phase 0, CA[13:12] of phase 1, ``CS_n`` of phase 1 and the odd beats' spare write lanes) are tied in the top, each with a tie cell below its pin.
