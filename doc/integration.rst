@@ -465,3 +465,88 @@ The return slots are sized for a PHY that returns the first read beat within 6 c
 A slower PHY works, but lowers the throughput.
 Update handshakes follow Interface, section "DFI update handshakes".
 The 40 constant DFI bits of each channel (CA[13:11] of phase 0, CA[13:12] of phase 1, ``CS_n`` of phase 1 and the odd beats' spare write lanes) are tied in the top, each with a tie cell below its pin.
+
+Scan chains
+-----------
+
+The block has twenty chains, each between ``scan_in[k]`` and ``scan_out[k]`` on the west edge.
+Each partition has four on its own clock, and the top has three on the ``mc_clk`` tree and one on the ``hclk`` tree, so no chain crosses between clock trees.
+The chains are stitched by the flow after global placement by location (strips along the port edge, out and back so that both ends lie at the ports), and the partition's chains are stitched again after its clock tree, leaf by leaf, with their ports and lengths kept.
+The flops of one clock are split evenly over its chains, so their lengths differ by one at most.
+ASAP7's scan flops have only a QN output, so a chain of odd length inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+     - Clock in ``func``
+     - Length
+     - Source
+   * - 4c to 4c + 3
+     - partition c, chains 0 to 3
+     - ``ch_clk`` of channel c
+     - 4,920, 4,919, 4,919 and 4,919 flops (19,677)
+     - stitch of mc_channel routing, run 9
+   * - 16 to 18
+     - top, ``mc_clk``
+     - ``mc_clk``
+     - not measured on the present design
+     -
+   * - 19
+     - top, ``hclk``
+     - ``hclk``
+     - not measured on the present design
+     -
+
+The top's last recorded chains held 18,949 flops in its four chains (``make scan-shift-top`` on the final netlist of thelxinoe_mc routing, run 4), where the split over the chains was not recorded.
+The partition's chains of run 9 have not yet been shifted in simulation, since that run has no final netlist yet.
+Shift is constrained at 100 MHz on ``scan_clk``, with ``scan_mode`` and ``scan_en`` at 1 and both resets held inactive.
+Only shift is constrained, and no capture mode is timed.
+
+Views
+-----
+
+``make views`` is to write the delivery set below into one folder, from the final databases of both levels.
+It is not yet in the Makefile, and no set has been written for the present design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Level
+     - Made from
+   * - GDS
+     - top, with the partition's layout merged at each placement
+     - the final layout (the ECO variant once it exists). The SRAMs stay empty abstracts in it, since the platform has no layout for them, so the chip must merge SRAM layouts of its own
+   * - GDS
+     - partition
+     - the partition's final layout
+   * - LEF
+     - top and partition
+     - an abstract of the final database, with pins, obstructions on every occupied layer, and supply pins on M9 (top) and M5 (partition)
+   * - Liberty
+     - top and partition, ``func`` and ``shift``, SS and FF
+     - a timing model of the final database with its SPEF, one corner a session, under the mode's constraints without driver, load or derate, which the chip's own constraints add
+   * - Verilog netlist
+     - top and partition
+     - the final netlist, once without and once with supply ports (VDD and VSS) for power-aware simulation and LVS
+   * - SPEF
+     - top and partition, per corner
+     - the flow's extraction of the final database. ASAP7 has one set of extraction rules, so the SS and FF files hold the same extraction
+   * - SDC
+     - top, ``func`` and ``shift``
+     - ``constraints/thelxinoe_mc.func.sdc`` and ``constraints/thelxinoe_mc.shift.sdc``, with each port delay's reference pin written out, since the project's constraints take it from sign-off's SDC procedures when they are read
+
+The partition's abstract and its ``func`` models at slow, typical and fast are already written, because the top is built on them (``make top-views``, from the partition's newest database), and the same abstract enters the top's sign-off.
+``make ch-views`` writes the partition's from its ECO database, with its SPEF and netlist.
+
+What the figures rest on
+------------------------
+
+* The SRAMs (``fakeram7_64x256`` and ``fakeram_256x64``) have a typical timing view only, which is read at both SS and FF. The constraints derate their cells by 0.90 and 1.10 against 0.95 and 1.05 for the standard cells, so every path through an SRAM rests on that typical view with the wider derate, not on a view at the corner.
+* Figures after detailed routing rest on extracted parasitics. The run records use the flow's own extraction, and sign-off runs use sign-off's. The platform gives M8 and M9 no resistance, and the top's final stage sets the extraction rules' values for the drop analysis.
+* Figures after the tree or on global routes (mc_channel routing, run 9, and thelxinoe_mc global routing, run 6) are estimates from placement or global routes.
+* The top is timed with the partition's abstract and its boundary timing model, so a path that crosses the boundary is an estimate until flat timing of both final netlists with their parasitics passes. The last flat timing (``make flat-timing`` on feab995, on thelxinoe_mc routing, run 3, and mc_channel routing, run 7) failed with functional setup -92.1 ps at SS, hold -13.3 ps at FF and shift hold -474.2 ps at SS.
+* Power and IR drop count each SRAM at 3 mW, and the partition's activity is that of the first channel in the workload run.
+* The IR drop is measured from the modelled bump feed points, not from the chip's grid.
