@@ -1060,7 +1060,7 @@ These are rules 1 and 2 of Ownership protocol models, section Rules.
    * - two requests to one line, neither a release
      - they complete in arrival order: a read returns the data of every older write to the line and of none newer
    * - a read (``RD``, ``IORD``) after a write (``WR``, ``IOWR``)
-     - the read is issued after the write's ``WR`` command and returns the written data. A read that waits on a core write starts the write drain at once
+     - the read is issued after the write's ``WR`` command and returns the written data
    * - a write after a write
      - the younger write is issued after the older one's ``WR``, so the line holds the younger write's data
    * - a write after a read
@@ -1119,8 +1119,7 @@ Draining starts when the core write queue reaches the high mark of ``WRITE_DRAIN
 I/O requests
 ~~~~~~~~~~~~
 
-``IORD`` and ``IOWR`` share the I/O queue (class 1), with its own ``QUEUE_DEPTH`` entries and credits.
-Its ready bit needs more than ``RELEASE_RESERVE`` free write-buffer slots, also for an I/O read.
+``IORD`` and ``IOWR`` share the I/O queue (class 1), with its own ``QUEUE_DEPTH`` entries and credits, and an I/O read also needs the free write-buffer slots of ``ready[1]``.
 
 * I/O requests are served after releases and return-slot commands and ahead of every core request, and I/O writes do not wait for the write drain.
 * Among the I/O entries whose command is legal, the agent next after the agent served last, by source number and wrapping from 63 to 0, goes first, and the entries of one agent go oldest first. The order is registered, so it follows the last served agent one cycle late, and agent 0 is first after reset.
