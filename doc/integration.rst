@@ -527,7 +527,7 @@ It is not yet in the Makefile, and no set has been written for the present desig
      - an abstract of the final database, with pins, obstructions on every occupied layer, and supply pins on M9 (top) and M5 (partition)
    * - Liberty
      - top and partition, ``func`` and ``shift``, SS and FF
-     - a timing model of the final database with its SPEF, one corner a session, under the mode's constraints without driver, load or derate, which the chip's own constraints add
+     - a timing model of the final database with its SPEF, one corner at a time in a tool run of its own, under the mode's constraints without driver, load or derate, which the chip's own constraints add
    * - Verilog netlist
      - top and partition
      - the final netlist, once without and once with supply ports (VDD and VSS) for power-aware simulation and LVS
