@@ -1134,6 +1134,7 @@ The cache of a channel has 256 sets of two ways, the set being line address bits
 An update writes the way that already holds its line, else an empty way, else the least recently used way of its set.
 A lookup that hits makes its way the most recently used at once, so an update of the set that follows the lookup replaces the other way, and an update makes the way it wrote the most recently used.
 A lookup that misses, and a release, which looks nothing up, leave the order of the set alone.
+A lookup and an update count in the order in which they reach the cache, and an update that arrives in the cycle of the lookup counts first, so it may still replace the way that the lookup hits.
 Updates are written only in cycles without a lookup (rule 11), and the install of a read that missed may be dropped (rule 12).
 An agent owns a line from the return of its ``RDO`` until its ``REL`` of that line is written.
 
