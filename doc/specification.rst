@@ -24,7 +24,7 @@ The top, ``thelxinoe_mc``, holds everything shared or SRAM-based: the mesh-stop 
    * - ``txn_queues``
      - four queues of ``QUEUE_DEPTH`` entries (core read, I/O, core write, release), line compare against every older request, ownership result per entry
    * - ``txn_handler``
-     - one DRAM command per cycle for the channel, releases first, then I/O round-robin, core reads, core writes
+     - one DRAM command per cycle for the channel, taken in the order refresh, releases, return-slot commands, I/O round-robin, core writes while draining, core reads
    * - ``bank_state`` (x2)
      - 32 banks per subchannel with row and bank timers, bank-group and subchannel timers
    * - ``refresh``
@@ -333,7 +333,7 @@ Clocks
      - shift only
 
 ``mc_clk`` drives a root buffer just north of the keep-out.
-From there our own trunk, built from placed buffers on M6 and M7 with double width and double spacing, branches symmetrically to the two 12 um channels between P0 and P1 and between P2 and P3.
+From there our own trunk, built from placed buffers on M6 and M7 at the minimum width with double spacing, branches symmetrically to the two 12 um channels between P0 and P1 and between P2 and P3.
 Each of those channels holds two regional gates (``clock_gate``, ICG cells) with their enable registers, and each gate drives the ``ch_clk`` pin at the middle of the partition edge that faces the channel.
 The two halves of the trunk mirror each other, which keeps the four gate outputs within 25 ps of each other.
 The tree builder runs only below the trunk's tap nets.
