@@ -212,6 +212,8 @@ TOP_CLOCK_SPEF ?= $(wildcard $(basename $(TOP_CLOCK_ODB)).spef)
 TOP_CLOCK_CH_ODB ?= $(firstword $(wildcard $(TOP_CH_ECO_RESULTS)/6_final.odb \
   $(addprefix $(TOP_CH_RESULTS)/, 6_final.odb 5_route.odb 4_cts.odb)))
 TOP_CLOCK_CH_SPEF ?= $(wildcard $(basename $(TOP_CLOCK_CH_ODB)).spef)
+# The tables go into the documents, as a generated file
+TOP_CLOCK_RST ?= $(TOP_HERE)/doc/clock_report.rst
 top-clock:
 	@test -n "$(TOP_CLOCK_ODB)" || { echo "thelxinoe_mc: no database with a clock tree in $(TOP_RESULTS)"; exit 1; }
 	@test -n "$(TOP_CLOCK_CH_ODB)" || { echo "thelxinoe_mc: no partition database with a clock tree in $(TOP_CH_RESULTS)"; exit 1; }
@@ -219,6 +221,7 @@ top-clock:
 	  --partition-odb $(TOP_CLOCK_CH_ODB) $(if $(TOP_CLOCK_CH_SPEF),--partition-spef $(TOP_CLOCK_CH_SPEF)) \
 	  --threads $(TOP_CORES) --platform-dir $(FLOW_HOME)/platforms/asap7 \
 	  --out-dir $(TOP_WORK)/reports/asap7/thelxinoe_mc/base $(TOP_CLOCK_ARGS) \
+	  --rst $(TOP_CLOCK_RST) --source "$(notdir $(TOP_CLOCK_ODB)) of commit $$(git -C $(TOP_HERE) rev-parse --short HEAD)" \
 	  --slow-libs "$$($(TOP_MAKE) -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
 	  --fast-libs "$$($(TOP_MAKE) -s print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')"
 
