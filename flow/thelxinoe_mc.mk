@@ -22,11 +22,13 @@ TOP_MAKE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 # PARTITION VIEWS
 # From the partition's most advanced database with placed pins, in one session
 # a corner. Its final database is the ECO variant's (make ch-eco), and before
-# the ECO has run, the base variant's newest.
+# the ECO has run, the base variant's newest. The partition's clock pin takes
+# its routable length in the global-route stage, so views from its tree
+# database stop the top's global routing with DRT-0073 on ch_clk.
 TOP_CH_RESULTS ?= $(TOP_HERE)/build/flow_ch/results/asap7/mc_channel/base
 TOP_CH_ECO_RESULTS ?= $(TOP_HERE)/build/flow_ch/results/asap7/mc_channel/eco
 TOP_CH_ODB ?= $(firstword $(wildcard $(TOP_CH_ECO_RESULTS)/6_final.odb $(addprefix $(TOP_CH_RESULTS)/, \
-  6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb 3_2_place_iop.odb)))
+  6_final.odb 5_route.odb 5_1_grt.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb 3_2_place_iop.odb)))
 # The partition's layout merged into the top's GDS, from the same variant
 TOP_CH_FINAL = $(firstword $(wildcard $(TOP_CH_ECO_RESULTS)/6_final.odb) $(TOP_CH_RESULTS)/6_final.odb)
 TOP_CH_GDS = $(dir $(TOP_CH_FINAL))6_final.gds
