@@ -698,7 +698,7 @@ Each partition is tested where it stands, inside the top.
    * - ``+test=registers``
      - every register, reset values, programming order and ``INIT_START``, register access with ``scan_mode`` selecting ``scan_clk``
    * - ``+test=timing``
-     - each channel programmed with its own slower timings, every DRAM command gap held to the programmed value, writes to one bank group at a time spaced by tCCD_L alone, a full release queue of row misses in even bank groups beside idle odd ones
+     - each channel programmed with its own slower timings, every DRAM command gap held to the programmed value, writes to one bank group at a time behind their probe reads, writes that hit the ownership cache spaced by tCCD_L alone in every bank group of every subchannel, a full release queue of row misses in even bank groups beside idle odd ones
    * - ``+test=lru``
      - a hit on one line of a full set while the install of a third line is on its way, then writes that show which way the install replaced (the same case opens the ownership run, since sign-off takes at most twelve runs)
    * - ``+test=refresh``

@@ -285,6 +285,8 @@ module ddr5_dfi_model
           check_gap(sub, is_write ? last_wr_group[sub][g] : last_rd_group[sub][g],
                     (g == group) ? timing[CHANNEL].ccd_l : timing[CHANNEL].ccd_s,
                     $sformatf("%s %s to %s", (g == group) ? "tCCD_L" : "tCCD_S", name, name));
+        if (is_write && last_wr_group[sub][group] != NEVER && cycle - last_wr_group[sub][group] == timing[CHANNEL].ccd_l)
+          dram_writes_at_ccd_l[CHANNEL][sub]++;
         if (is_write)
           check_gap(sub, last_rd[sub], timing[CHANNEL].rtw, "tRTW RD to WR");
         else

@@ -180,6 +180,7 @@ package mc_tb_pkg;
   int        dram_read_latency [CHANNELS] = '{default: 0};
   longint    dram_write_count [CHANNELS] = '{default: 0};
   longint    dram_read_count [CHANNELS] = '{default: 0};
+  longint    dram_writes_at_ccd_l [CHANNELS][2] = '{default: '{default: 0}};   // WR exactly tCCD_L after the last WR to its group
   longint    dram_refresh_count [CHANNELS] = '{default: 0};
   longint    refresh_stretch_start [CHANNELS][2] = '{default: '{default: 0}};    // last REFab, or where a window opened
   longint    refresh_stretch_longest [CHANNELS][2] = '{default: '{default: 0}};

@@ -2068,6 +2068,47 @@ module tb_thelxinoe_mc;
     end
   endtask
 
+  // Lines that a read has just installed in the ownership cache are written without a probe
+  // read, so each write after the first to one bank group waits for tCCD_L alone. The
+  // group_writes case probes every write, and the probes' own tCCD_L spaces its writes.
+  // A refresh may hold one of the eight gaps of a subchannel.
+  task automatic cached_group_writes(int c);
+    bit [28:0] lines[2][8][2];
+    longint    probes_before;
+
+    // installs
+    foreach (lines[sub, g, k]) begin
+      lines[sub][g][k] = {16'(9600 + 2 * c + sub), 2'd2, 7'(k), 3'(g), 1'(sub)};
+      send(c, OP_RD, lines[sub][g][k], 6'(1 + k));
+    end
+    wait_empty(c, 3000);
+    cycles(60);
+
+    // writes that hit, one bank group at a time
+    probes_before = dram_read_count[c];
+    for (int sub = 0; sub < 2; sub++) begin
+      longint spaced_before = dram_writes_at_ccd_l[c][sub];
+      for (int g = 0; g < 8; g++) begin
+        longint written = dram_write_count[c];
+        foreach (lines[sub][g][k])
+          send(c, OP_WR, lines[sub][g][k], 6'(4 + k));
+        for (int wait_cycles = 0; dram_write_count[c] < written + 2; wait_cycles++) begin
+          if (wait_cycles == 1000) begin
+            fail($sformatf("ch%0d sub%0d writes to bank group %0d not in DRAM after 1000 cycles", c, sub, g));
+            break;
+          end
+          cycles(1);
+        end
+      end
+      if (dram_writes_at_ccd_l[c][sub] - spaced_before < 7)
+        fail($sformatf("ch%0d sub%0d %0d of 8 writes came tCCD_L (%0d) after the write before them in their bank group",
+                       c, sub, dram_writes_at_ccd_l[c][sub] - spaced_before, timing[c].ccd_l));
+    end
+    if (dram_read_count[c] != probes_before)
+      fail($sformatf("ch%0d %0d probe reads for writes to lines just read into the ownership cache",
+                     c, dram_read_count[c] - probes_before));
+  endtask
+
   // Reads to the four banks of one bank group wait together, so each activate after the
   // first is held by tRRD_L or tFAW alone.
   task automatic group_activates(int c);
@@ -2151,6 +2192,15 @@ module tb_thelxinoe_mc;
       group_writes(3);
     join
     drain(3000, "writes in one bank group");
+
+    case_name("cached_writes_in_one_group");
+    fork
+      cached_group_writes(0);
+      cached_group_writes(1);
+      cached_group_writes(2);
+      cached_group_writes(3);
+    join
+    drain(3000, "cached writes in one bank group");
 
     case_name("activates_in_one_group");
     for (int c = 0; c < CHANNELS; c++)
