@@ -706,6 +706,11 @@ Each partition is tested where it stands, inside the top.
 
 Beyond the testbench we run a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, flat timing across the hierarchy, and the floorplan check (``scripts/check_floorplan.py``) on the placed design.
 
+Two unit proofs (``make formal``) cover logic whose faults no run can show.
+The upper return slots of ``rd_path`` never hold a subchannel 0 line.
+Each ``line_read`` copy of ``wr_path`` equals a copy without reset whenever the partition is out of reset, provided that every partition reset lasts two cycles or more.
+An assertion in ``rst_sync`` checks that length in every run.
+
 Status
 ------
 

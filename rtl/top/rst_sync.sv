@@ -39,4 +39,11 @@ module rst_sync (
     ch_rst_n <= {4{mc_reset_n}};
   end
 
+  // The unit proof of wr_path's line_read copies takes every partition reset as two
+  // cycles or more, which the release through both stages and this register gives.
+  always_ff @(posedge mc_clk)
+    for (int c = 0; c < 4; c++)
+      assert (!$past(ch_rst_n[c], 2) || $past(ch_rst_n[c]) || !ch_rst_n[c])
+        else $error("partition %0d reset shorter than two cycles", c);
+
 endmodule
