@@ -698,13 +698,18 @@ Each partition is tested where it stands, inside the top.
    * - ``+test=registers``
      - every register, reset values, programming order and ``INIT_START``, register access with ``scan_mode`` selecting ``scan_clk``
    * - ``+test=timing``
-     - each channel programmed with its own slower timings, every DRAM command gap held to the programmed value, writes to one bank group at a time spaced by tCCD_L alone, a full release queue of row misses in even bank groups beside idle odd ones
+     - each channel programmed with its own slower timings, every DRAM command gap held to the programmed value, writes to one bank group at a time behind their probe reads, writes that hit the ownership cache spaced by tCCD_L alone in every bank group of every subchannel, a full release queue of row misses in even bank groups beside idle odd ones
    * - ``+test=lru``
      - a hit on one line of a full set while the install of a third line is on its way, then writes that show which way the install replaced (the same case opens the ownership run, since sign-off takes at most twelve runs)
    * - ``+test=refresh``
      - short refresh intervals under row-miss reads that keep each subchannel's queue filled, four intervals without REFab on every subchannel, also where the reads start after the subchannel idled beside one whose release and write queues wait for their lines
 
 Beyond the testbench we run a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, flat timing across the hierarchy, and the floorplan check (``scripts/check_floorplan.py``) on the placed design.
+
+Two unit proofs (``make formal``) cover logic whose faults no run can show.
+The upper return slots of ``rd_path`` never hold a subchannel 0 line.
+Each ``line_read`` copy of ``wr_path`` equals a copy without reset whenever the partition is out of reset, provided that every partition reset lasts two cycles or more.
+An assertion in ``rst_sync`` checks that length in every run.
 
 Status
 ------
