@@ -18,6 +18,7 @@ The RTL changed after route run 8, each change with its report as reason:
 
 - the partition's `line_read` and `issue_entry` are copied per slice and per multiplexer group (d61b6a3, cc7c799), since route run 8's routed timing missed setup from them
 - the ownership cache gained a set buffer and optional read installs, a fresh unowned write sends no clear, a write's data counts as present a cycle earlier, and `QUEUE_DEPTH` is 5 (merged in e22c1e8), since the workload run of the plan's streams read 5.45 cycles per line against 2.0
+- a lookup hit in the ownership cache makes its way the most recently used at once (4190856), since the bench run `lru` failed with 16 errors: an install racing a hit replaced the line just used
 
 The partition was rebuilt on that RTL in route run 9 (synthesis on 9cfc8fd, tree and global routing on 34179d0), with new layer adjustments, the DFI read-data pins placed along the capture registers and the router left to its own iteration limit. Global routing ended without overflow, with 1,343 hold cells after the tree against 10,694 in route run 8, and setup -52.0 ps at SS on global routes, from `u_rd_path.ret_pending` through the read port into `fetched`. Its detailed routing started on 12 threads, and its first two passes left 51,837 and 12,849 violations (route run 8: 43,315 and 8,336), so the layer change alone does not make the router converge; the router had not ended when this status was written.
 
@@ -65,6 +66,7 @@ Closed:
 
 - specification, interface, protocol models, review tables and reference model (doc/, model/)
 - the throughput target: 2.000 cycles per line on both streams of the workload run, after the ownership-cache rate fix and `QUEUE_DEPTH` 5
+- the ownership cache's least-recently-used order against a racing install: the case opens the ownership run, and fails with 16 errors on the RTL before 4190856
 - tests for the earlier mutant draw: a refresh case for survivor 25, a proof of an unreachable return slot (`make formal`, in CI) and a held-line count in every bench run
 - the top's size against the corrected cell limit
 - full RTL of both levels and the top-level testbench, whose seventeen checks all pass
@@ -77,8 +79,7 @@ Closed:
 Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
 - detailed routing of route run 9, its final stage, ECO and sign-off, and the partition's mutants on the changed RTL
-- the top's mutants on the present RTL: 23 of 30; survivor 5 (a write-group timer of channel 3) has a tCCD_L case that does not catch it, survivor 8 (the reset of one `line_read` copy) is masked by the reset's length on every run tried, and survivor 0 is caught only by `+test=lru`
-- a listed miss: `+test=lru` fails on the present RTL with 16 errors, since an install that races a hit on another line of its set replaces the line just used, where the Interface names the least recently used way; the run is in the testbench but not yet in sign-off's run list
+- the top's mutants: 23 of 30 on 34179d0, not yet run again on the present RTL. Survivor 5 (a write-group timer of channel 3) is caught by the timing run's new case of writes that hit the ownership cache, when applied by hand; survivor 8 (the reset of one `line_read` copy) is shown unreachable outside reset by the unit proof `wr_path_line_read` (`make formal`), with an assertion in every bench run that each partition reset lasts two cycles; survivor 0 (the way-1 match in the set buffer's fill) lies in logic that the LRU fix leaves reachable only on a miss, where no way matches, and no proof shows that yet
 - the partition's hold cells (15% of its cells in route run 8): classes, scan chains ordered by clock leaf, pin-register latency
 - the top's rebuild on route run 9's partition, with its ECO and sign-off; its shift hold on global routes (-42.6 ps at FF), the SRAM lead, the M7 trunk rule (drawn at the minimum width, not yet judged by sign-off's drc)
 - both die-area goals, which the outline at 58% misses since `QUEUE_DEPTH` 5
