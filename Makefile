@@ -83,5 +83,6 @@ signoff-top:
 # FLOW FRAGMENTS
 include flow/mc_channel.mk
 include flow/thelxinoe_mc.mk
+include flow/views.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk

@@ -130,30 +130,11 @@ ch-eco: ch-final
 	@grep -h "^Corner\|FLW-095" $(CH_WORK)/reports/asap7/mc_channel/$(CH_ECO_VARIANT)/6_final_corners.rpt \
 	  $(CH_ECO_LOGS)/6_report.log
 
-# VIEWS FOR THE TOP
-# From the final database, each timing view in a session of its own. ASAP7 has
-# one set of extraction rules, so each corner's SPEF is the same extraction.
-CH_VIEWS ?= $(CH_WORK)/views/$(CH_VARIANT)
-CH_VIEW_SDC = $(CH_HERE)/flow/thelxinoe_mc/mc_channel_views.sdc
-CH_PRINT = $(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CH_HERE)/flow/mc_channel/config.mk
-
-define ch_view
-	VIEW_CORNER=$(1) CH_VIEWS=$(CH_VIEWS) CH_VIEW_SDC=$(CH_VIEW_SDC) \
-	CH_VIEW_ODB=$(CH_ECO_RESULTS)/6_final.odb CH_VIEW_SPEF=$(CH_ECO_RESULTS)/6_final.spef \
-	VIEW_LIBS="$$($(CH_PRINT) print-$(2) | sed -n 's/^$(2): //p')" \
-	openroad -no_init -no_splash -exit -threads $(CH_CORES) \
-	  $(CH_HERE)/flow/mc_channel/views.tcl > $(CH_VIEWS)/mc_channel_$(1).log 2>&1
-	cp $(CH_ECO_RESULTS)/6_final.spef $(CH_VIEWS)/mc_channel_$(1).spef
-endef
-
+# VIEWS
+# The partition's hand-off views, from its final database after the ECO
 .PHONY: ch-views
 ch-views: ch-eco
-	@mkdir -p $(CH_VIEWS)
-	$(call ch_view,slow,WC_NLDM_LIB_FILES)
-	$(call ch_view,fast,BC_NLDM_LIB_FILES)
-	$(call ch_view,typical,TC_NLDM_LIB_FILES)
-	cp $(CH_ECO_RESULTS)/6_final.v $(CH_VIEWS)/mc_channel.v
-	@ls -l $(CH_VIEWS)
+	$(MAKE) --no-print-directory views-ch
 
 # FLOORPLAN CHECK
 CH_CHECK_FLOORPLAN = openroad -python $(CH_HERE)/scripts/check_floorplan.py
