@@ -62,7 +62,7 @@ early-top: top-synth
 # Both levels from a clean checkout to GDS, then the sign-off command on each
 # and the project's own checks. It takes hours and runs outside CI. Every step
 # after the layouts runs, and the target fails if any of them failed.
-SIGNOFF_STEPS = signoff-ch signoff-top checks top-clock flat-timing
+SIGNOFF_STEPS = signoff-ch signoff-top checks top-clock flat-timing views
 
 .PHONY: signoff signoff-ch signoff-top
 signoff:

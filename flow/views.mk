@@ -110,12 +110,12 @@ endef
 
 VIEWS_STEPS = gds abstract timing spef sdc
 
-.PHONY: views views-ch views-top \
+.PHONY: views views-ch views-top views-check \
   $(foreach step,$(VIEWS_STEPS),views-ch-$(step) views-top-$(step))
 
 # Every step runs, and the target fails if any of them failed
 views:
-	@failed=""; for step in views-ch views-top; do \
+	@failed=""; for step in views-ch views-top views-check; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make views: FAIL in$$failed"; exit 1; fi; \
@@ -168,3 +168,38 @@ views-top-spef:
 
 views-top-sdc:
 	$(call views_sdc,thelxinoe_mc)
+
+# CHECK
+# Each level's views are read back as a user of the block reads them: the
+# technology, cell and macro LEF with its abstract, Liberty and netlist.
+# $(1): design, $(2): folder of its views
+views_files = $(addprefix $(2)/$(1), .gds .lef .v .pg.v \
+  $(foreach mode,$(VIEWS_MODES),.$(mode).sdc $(foreach corner,$(VIEWS_CORNERS),_$(mode)_$(corner).lib)) \
+  $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef))
+
+define views_check
+	@mkdir -p $(VIEWS_LOGS)/$(1)
+	@VIEW_DESIGN=$(1) VIEW_FILES="$(call views_files,$(1),$(2))" \
+	VIEW_TECH_LEF="$(call views_print,$(1),TECH_LEF)" \
+	VIEW_CELL_LEFS="$(call views_print,$(1),SC_LEF) $(call views_print,$(1),ADDITIONAL_LEFS)" \
+	VIEW_LIBS="$(call views_print,$(1),$(VIEWS_LIST_$(1)_slow))" \
+	VIEW_LEF=$(2)/$(1).lef VIEW_NETLIST=$(2)/$(1).v VIEW_PG_NETLIST=$(2)/$(1).pg.v \
+	VIEW_LIBERTY="$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(2)/$(1)_$(mode)_$(corner).lib))" \
+	VIEW_SUPPLY_LAYER=$(VIEWS_SUPPLY_$(1)) \
+	$(VIEWS_OPENROAD) $(VIEWS_HERE)/flow/views/check.tcl > $(VIEWS_LOGS)/$(1)/check$(3).log 2>&1; \
+	status=$$?; grep -h "^views \|^Elapsed time" $(VIEWS_LOGS)/$(1)/check$(3).log; \
+	grep -q "^views $(1): \(PASS\|FAIL\)" $(VIEWS_LOGS)/$(1)/check$(3).log || \
+	  { grep -v "STA-1212\|ORD-2011" $(VIEWS_LOGS)/$(1)/check$(3).log | tail -20; echo "views $(1): FAIL (no verdict)"; exit 1; }; \
+	exit $$status
+endef
+
+views-check:
+	@failed=""; \
+	$(MAKE) --no-print-directory views-check-one VIEWS_DESIGN=mc_channel || failed="$$failed mc_channel"; \
+	$(MAKE) --no-print-directory views-check-one VIEWS_DESIGN=thelxinoe_mc || failed="$$failed thelxinoe_mc"; \
+	if [ -n "$$failed" ]; then echo "views-check: FAIL in$$failed"; exit 1; fi; \
+	echo "views-check: PASS"
+
+.PHONY: views-check-one
+views-check-one:
+	$(call views_check,$(VIEWS_DESIGN),$(VIEWS)/$(VIEWS_DESIGN))
