@@ -110,7 +110,7 @@ endef
 
 VIEWS_STEPS = gds abstract timing spef sdc
 
-.PHONY: views views-ch views-top views-check \
+.PHONY: views views-ch views-top views-check views-selftest \
   $(foreach step,$(VIEWS_STEPS),views-ch-$(step) views-top-$(step))
 
 # Every step runs, and the target fails if any of them failed
@@ -203,3 +203,54 @@ views-check:
 .PHONY: views-check-one
 views-check-one:
 	$(call views_check,$(VIEWS_DESIGN),$(VIEWS)/$(VIEWS_DESIGN))
+
+# SELF-TEST
+# Copies of the partition's views, each with one fault, must fail the check
+# with their own line, and the unchanged copy must pass. So must the top's
+# views read without the macros' Liberty, and its abstract with the supply
+# pins asked on M4, which holds no strap.
+VIEWS_BAD = $(VIEWS)/selftest
+VIEWS_GOOD = $(VIEWS)/mc_channel
+
+# $(1): case, $(2): design
+define views_bad_copy
+	@rm -rf $(VIEWS_BAD)/$(1) && mkdir -p $(VIEWS_BAD)/$(1)/$(2)
+	@ln -s $(VIEWS)/$(2)/* $(VIEWS_BAD)/$(1)/$(2)
+endef
+
+# $(1): case, $(2): target, $(3): pattern of the line that it must print, $(4): settings
+define views_bad_case
+	@if $(MAKE) --no-print-directory $(2) VIEWS=$(VIEWS_BAD)/$(1) $(4) > $(VIEWS_BAD)/$(1).log 2>&1; then \
+	  cat $(VIEWS_BAD)/$(1).log; echo "views-selftest: FAIL ($(1) passed)"; exit 1; fi
+	@grep -E '$(3)' $(VIEWS_BAD)/$(1).log | sed 's/^/$(1): /' | grep . || \
+	  { cat $(VIEWS_BAD)/$(1).log; echo "views-selftest: FAIL ($(1) failed for another reason)"; exit 1; }
+endef
+
+views-selftest:
+	@mkdir -p $(VIEWS_BAD)
+	$(call views_bad_copy,good,mc_channel)
+	@$(MAKE) --no-print-directory views-check-one VIEWS_DESIGN=mc_channel VIEWS=$(VIEWS_BAD)/good \
+	  > $(VIEWS_BAD)/good.log 2>&1 || { cat $(VIEWS_BAD)/good.log; echo "views-selftest: FAIL (the good views failed)"; exit 1; }
+	@grep "^views mc_channel: PASS" $(VIEWS_BAD)/good.log | sed 's/^/good: /'
+	$(call views_bad_copy,truncated_liberty,mc_channel)
+	@rm $(VIEWS_BAD)/truncated_liberty/mc_channel/mc_channel_func_slow.lib
+	@head -c 300000 $(VIEWS_GOOD)/mc_channel_func_slow.lib > $(VIEWS_BAD)/truncated_liberty/mc_channel/mc_channel_func_slow.lib
+	$(call views_bad_case,truncated_liberty,views-check-one VIEWS_DESIGN=mc_channel,FAIL .Liberty .*mc_channel_func_slow\.lib does not load)
+	$(call views_bad_copy,missing_lef,mc_channel)
+	@rm $(VIEWS_BAD)/missing_lef/mc_channel/mc_channel.lef
+	$(call views_bad_case,missing_lef,views-check-one VIEWS_DESIGN=mc_channel,FAIL \(missing view .*mc_channel\.lef\))
+	$(call views_bad_copy,no_supply_pins,mc_channel)
+	@rm $(VIEWS_BAD)/no_supply_pins/mc_channel/mc_channel.lef
+	@sed '/^  PIN VDD$$/,/^  END VDD$$/d; /^  PIN VSS$$/,/^  END VSS$$/d' $(VIEWS_GOOD)/mc_channel.lef \
+	  > $(VIEWS_BAD)/no_supply_pins/mc_channel/mc_channel.lef
+	$(call views_bad_case,no_supply_pins,views-check-one VIEWS_DESIGN=mc_channel,FAIL \(abstract has no power pin\))
+	$(call views_bad_copy,renamed_pin,mc_channel)
+	@rm $(VIEWS_BAD)/renamed_pin/mc_channel/mc_channel_shift_fast.lib
+	@sed 's/pin("cfg_ack")/pin("cfg_acknowledge")/' $(VIEWS_GOOD)/mc_channel_shift_fast.lib \
+	  > $(VIEWS_BAD)/renamed_pin/mc_channel/mc_channel_shift_fast.lib
+	$(call views_bad_case,renamed_pin,views-check-one VIEWS_DESIGN=mc_channel,FAIL .Liberty .*mc_channel_shift_fast\.lib differs from the abstract)
+	$(call views_bad_case,missing_gds,views-ch-gds,views: no GDS of mc_channel,VIEWS_CH_GDS=$(VIEWS_BAD)/missing.gds)
+	$(call views_bad_copy,untimed_macros,thelxinoe_mc)
+	$(call views_bad_case,untimed_macros,views-check-one VIEWS_DESIGN=thelxinoe_mc,FAIL .[0-9]+ macros of the netlist have no Liberty cell,VIEWS_LIST_thelxinoe_mc_slow=WC_NLDM_LIB_FILES)
+	$(call views_bad_case,no_supply_straps,views-top-abstract,FLW-1144,VIEWS_SUPPLY_thelxinoe_mc=M4)
+	@echo "views-selftest: PASS"
