@@ -151,7 +151,7 @@ The row's bottom is set by the band of port buffers, ended on an even row and on
 The keep-out for the memory PLL is 60 x 40 um, from the die's south edge, centred on the die.
 It is a hard placement blockage whose rows are cut, and it is blocked to the top's routing on M1 to M5, so that of the top's signals only the ``mc_clk`` feed crosses it, on M6 and M7.
 The PLL is placed by the chip in the keep-out and drives ``mc_clk`` at the keep-out's south edge.
-Whether the top's abstract leaves the keep-out open to the chip on M1 to M5 has not been checked, since no abstract of the top has been written yet (see Views).
+The top's abstract does not leave the keep-out open to the chip, since it obstructs M1 to M9 over the whole outline, keep-out included (seen on the abstract of a placed top, see Views).
 
 Power
 -----
@@ -507,8 +507,9 @@ Only shift is constrained, and no capture mode is timed.
 Views
 -----
 
-``make views`` is to write the delivery set below into one folder, from the final databases of both levels.
-It is not yet in the Makefile, and no set has been written for the present design.
+``make views`` writes the delivery set below from the final databases of both levels, into ``build/views/thelxinoe_mc/`` and ``build/views/mc_channel/``, and then reads each level's abstract, Liberty and netlists back in a fresh OpenROAD session.
+``make signoff`` runs it after sign-off.
+No set has been written from final databases of the present design yet.
 
 .. list-table::
    :header-rows: 1
@@ -521,25 +522,27 @@ It is not yet in the Makefile, and no set has been written for the present desig
      - the final layout (the ECO variant once it exists). The SRAMs stay empty abstracts in it, since the platform has no layout for them, so the chip must merge SRAM layouts of its own
    * - GDS
      - partition
-     - the partition's final layout
+     - the partition's final layout, from the same variant
    * - LEF
      - top and partition
-     - an abstract of the final database, with pins, obstructions on every occupied layer, and supply pins on M9 (top) and M5 (partition)
+     - an abstract of the final database, with pins, every occupied layer obstructed over the whole outline, and supply pins on the M9 straps (top) and the M5 straps (partition)
    * - Liberty
-     - top and partition, ``func`` and ``shift``, SS and FF
-     - a timing model of the final database with its SPEF, one corner at a time in a tool run of its own, under the mode's constraints without driver, load or derate, which the chip's own constraints add
+     - top and partition, ``func`` and ``shift``, SS, TT and FF
+     - a timing model of the final database with its SPEF, one mode and one corner in each tool run, under the mode's constraints without their driving cells. The model leaves out port delays, loads and derates, which the chip's own constraints add
    * - Verilog netlist
      - top and partition
      - the final netlist, once without and once with supply ports (VDD and VSS) for power-aware simulation and LVS
    * - SPEF
      - top and partition, per corner
-     - the flow's extraction of the final database. ASAP7 has one set of extraction rules, so the SS and FF files hold the same extraction
+     - the flow's extraction of the final database. ASAP7 has one set of extraction rules, so the SS, TT and FF files hold the same extraction
    * - SDC
-     - top, ``func`` and ``shift``
-     - ``constraints/thelxinoe_mc.func.sdc`` and ``constraints/thelxinoe_mc.shift.sdc``, with each port delay's reference pin written out, since the project's constraints take it from sign-off's SDC procedures when they are read
+     - top and partition, ``func`` and ``shift``
+     - copies of the project's constraints as sign-off reads them. They take each port delay's reference pin from sign-off's SDC procedures when they are read, so a reader without those procedures must have the delays written out first, which is not done yet
 
-The partition's abstract and its ``func`` models at slow, typical and fast are already written, because the top is built on them (``make top-views``, from the partition's newest database), and the same abstract enters the top's sign-off.
-``make ch-views`` writes the partition's from its ECO database, with its SPEF and netlist.
+Each level's folder holds ``NAME.gds``, ``NAME.lef``, ``NAME.v``, ``NAME.pg.v``, ``NAME_MODE_CORNER.lib``, ``NAME_CORNER.spef`` and ``NAME.MODE.sdc``, where CORNER is ``slow``, ``typical`` or ``fast`` (SS, TT and FF).
+The top is built on the partition's flow views (``make top-views``, from the partition's newest database), and the top's timing models read the partitions through those views, as the top's sign-off does.
+``make views`` fails when the partition's hand-off abstract is not the one the top was built with.
+``make ch-views`` runs the partition's part of ``make views`` after its ECO.
 
 What the figures rest on
 ------------------------

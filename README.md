@@ -102,11 +102,12 @@ It also needs OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Open
 | `make ch-final`, `make top-final` | each level to GDS, a database after each stage; a stage is redone when its inputs' content changes |
 | `make ch-eco` | after `ch-final`, the partition's ECO on its final database and extraction (clock leaves, slew, setup and hold), routed and written to GDS as the flow variant `eco` |
 | `make top-eco` | after `top-final`, the top's ECO on its final database and extraction (SRAM clock lead, slew, setup, hold in both modes), routed and written to GDS as the flow variant `eco`; the shift mode is timed in sessions of its own before and after |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and every own check below (hours, outside CI) |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each, every own check below and the hand-off views (hours, outside CI) |
 | `make checks` | X check, scan shift of both levels, target check |
 | `make top-clock` | clock report: insertion, skew within each partition and across the hierarchy, regional gate outputs, gate-enable slacks, at SS and FF |
 | `make flat-timing` | flat timing of both levels' final netlists and SPEF, both modes, SS and FF |
-| `make checks-selftest`, `make check-floorplan-selftest`, `make flat-timing-selftest` | each own check failing on its bad inputs |
+| `make views` | hand-off views of both levels from their final databases into `build/views/` (GDS, LEF abstract, Liberty for each mode and corner, netlists with and without supply ports, SPEF, SDC), read back in a fresh OpenROAD session (Integration, section "Views") |
+| `make checks-selftest`, `make check-floorplan-selftest`, `make flat-timing-selftest`, `make views-selftest` | each own check failing on its bad inputs |
 
 `build/` holds every result and is not committed.
 
