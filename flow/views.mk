@@ -186,10 +186,10 @@ define views_check
 	VIEW_LEF=$(2)/$(1).lef VIEW_NETLIST=$(2)/$(1).v VIEW_PG_NETLIST=$(2)/$(1).pg.v \
 	VIEW_LIBERTY="$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(2)/$(1)_$(mode)_$(corner).lib))" \
 	VIEW_SUPPLY_LAYER=$(VIEWS_SUPPLY_$(1)) \
-	$(VIEWS_OPENROAD) $(VIEWS_HERE)/flow/views/check.tcl > $(VIEWS_LOGS)/$(1)/check$(3).log 2>&1; \
-	status=$$?; grep -h "^views \|^Elapsed time" $(VIEWS_LOGS)/$(1)/check$(3).log; \
-	grep -q "^views $(1): \(PASS\|FAIL\)" $(VIEWS_LOGS)/$(1)/check$(3).log || \
-	  { grep -v "STA-1212\|ORD-2011" $(VIEWS_LOGS)/$(1)/check$(3).log | tail -20; echo "views $(1): FAIL (no verdict)"; exit 1; }; \
+	$(VIEWS_OPENROAD) $(VIEWS_HERE)/flow/views/check.tcl > $(VIEWS_LOGS)/$(1)/check.log 2>&1; \
+	status=$$?; grep -h "^views \|^Elapsed time" $(VIEWS_LOGS)/$(1)/check.log; \
+	grep -q "^views $(1): \(PASS\|FAIL\)" $(VIEWS_LOGS)/$(1)/check.log || \
+	  { grep -v "STA-1212\|ORD-2011" $(VIEWS_LOGS)/$(1)/check.log | tail -20; echo "views $(1): FAIL (no verdict)"; exit 1; }; \
 	exit $$status
 endef
 
@@ -197,18 +197,27 @@ views-check:
 	@failed=""; \
 	$(MAKE) --no-print-directory views-check-one VIEWS_DESIGN=mc_channel || failed="$$failed mc_channel"; \
 	$(MAKE) --no-print-directory views-check-one VIEWS_DESIGN=thelxinoe_mc || failed="$$failed thelxinoe_mc"; \
+	$(MAKE) --no-print-directory views-same-abstract || failed="$$failed abstract"; \
 	if [ -n "$$failed" ]; then echo "views-check: FAIL in$$failed"; exit 1; fi; \
 	echo "views-check: PASS"
 
-.PHONY: views-check-one
+.PHONY: views-check-one views-same-abstract
 views-check-one:
 	$(call views_check,$(VIEWS_DESIGN),$(VIEWS)/$(VIEWS_DESIGN))
 
+# The top's layout was made with the partition's abstract in TOP_VIEWS, so the
+# partition's hand-off abstract must be that file
+views-same-abstract:
+	@cmp -s $(VIEWS)/mc_channel/mc_channel.lef $(TOP_VIEWS)/mc_channel.lef || \
+	  { echo "views mc_channel: FAIL (the abstract differs from $(TOP_VIEWS)/mc_channel.lef, which the top was built with)"; exit 1; }
+	@echo "views mc_channel: the abstract is the one the top was built with"
+
 # SELF-TEST
 # Copies of the partition's views, each with one fault, must fail the check
-# with their own line, and the unchanged copy must pass. So must the top's
-# views read without the macros' Liberty, and its abstract with the supply
-# pins asked on M4, which holds no strap.
+# with their own line, and the unchanged copy must pass. So must an abstract
+# other than the one the top was built with, the top's views read without the
+# macros' Liberty, and its abstract with the supply pins asked on M4, which
+# holds no strap.
 VIEWS_BAD = $(VIEWS)/selftest
 VIEWS_GOOD = $(VIEWS)/mc_channel
 
@@ -250,6 +259,13 @@ views-selftest:
 	  > $(VIEWS_BAD)/renamed_pin/mc_channel/mc_channel_shift_fast.lib
 	$(call views_bad_case,renamed_pin,views-check-one VIEWS_DESIGN=mc_channel,FAIL .Liberty .*mc_channel_shift_fast\.lib differs from the abstract)
 	$(call views_bad_case,missing_gds,views-ch-gds,views: no GDS of mc_channel,VIEWS_CH_GDS=$(VIEWS_BAD)/missing.gds)
+	@rm -rf $(VIEWS_BAD)/built_with && mkdir -p $(VIEWS_BAD)/built_with
+	@cp $(VIEWS_GOOD)/mc_channel.lef $(VIEWS_BAD)/built_with
+	@$(MAKE) --no-print-directory views-same-abstract TOP_VIEWS=$(VIEWS_BAD)/built_with > $(VIEWS_BAD)/same_abstract.log 2>&1 || \
+	  { cat $(VIEWS_BAD)/same_abstract.log; echo "views-selftest: FAIL (the same abstract differs)"; exit 1; }
+	@sed 's/^/same_abstract: /' $(VIEWS_BAD)/same_abstract.log
+	@sed -i 's/^  SIZE .*/  SIZE 100 BY 100 ;/' $(VIEWS_BAD)/built_with/mc_channel.lef
+	$(call views_bad_case,other_abstract,views-same-abstract,FAIL .the abstract differs from,VIEWS=$(VIEWS) TOP_VIEWS=$(VIEWS_BAD)/built_with)
 	$(call views_bad_copy,untimed_macros,thelxinoe_mc)
 	$(call views_bad_case,untimed_macros,views-check-one VIEWS_DESIGN=thelxinoe_mc,FAIL .[0-9]+ macros of the netlist have no Liberty cell,VIEWS_LIST_thelxinoe_mc_slow=WC_NLDM_LIB_FILES)
 	$(call views_bad_case,no_supply_straps,views-top-abstract,FLW-1144,VIEWS_SUPPLY_thelxinoe_mc=M4)
