@@ -13,9 +13,9 @@ read_db $source
 
 # CONSTRAINTS
 # The mode's SDC is read without set_driving_cell, since write_timing_model
-# adds a port's driving cell to every arc from that port (25 ps on the clock)
-# and the parent adds its own. Port delays, loads and derates are set aside
-# by write_timing_model itself.
+# counts the driving cells into the model, the clock port's into every
+# clocked arc (25 ps), and the parent adds its own. Port delays, loads and
+# derates are set aside by write_timing_model itself.
 set file [open $::env(VIEW_SDC)]
 set constraints [regsub -all -line {^\s*set_driving_cell\M.*$} [read $file] ""]
 close $file
