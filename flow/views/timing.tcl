@@ -14,8 +14,10 @@ read_db $source
 # CONSTRAINTS
 # The mode's SDC is read without set_driving_cell, since write_timing_model
 # counts the driving cells into the model, the clock port's into every
-# clocked arc (25 ps), and the parent adds its own. Port delays, loads and
-# derates are set aside by write_timing_model itself.
+# clocked arc, and the parent adds its own. On route run 8's partition at SS
+# the BUFx2 on ch_clk added 47 ps to the clock tree arc and 51 ps to the
+# clock-to-output of cfg_ack. Port delays, loads and derates are set aside by
+# write_timing_model itself.
 set file [open $::env(VIEW_SDC)]
 set constraints [regsub -all -line {^\s*set_driving_cell\M.*$} [read $file] ""]
 close $file
