@@ -83,7 +83,7 @@ Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 - the top's rebuild on route run 9's partition, with its ECO and sign-off; its shift hold on global routes (-42.6 ps at FF), the SRAM lead, the M7 trunk rule (drawn at the minimum width, not yet judged by sign-off's drc)
 - both die-area goals, which the outline at 58% misses since `QUEUE_DEPTH` 5
 - flat timing on final databases of both levels
-- the hand-off views on the final databases of both levels: `make views` has written the partition's from route run 8's final database before its ECO, and the top's only from a placed database, without GDS or SPEF
+- the hand-off views on the final databases of both levels: `make views` has written the partition's from route run 8's final database before its ECO, and the top's only from placed and clock-tree databases, without GDS or SPEF
 - `make signoff` in one piece from an empty build folder within 6.5 hours
 - the existing refresh bench check fails on correct RTL for some seeds (`+seed=24` on main), though sign-off's seed passes
 
