@@ -62,7 +62,7 @@ early-top: top-synth
 # Both levels from a clean checkout to GDS, then the sign-off command on each
 # and the project's own checks. It takes hours and runs outside CI. Every step
 # after the layouts runs, and the target fails if any of them failed.
-SIGNOFF_STEPS = signoff-ch signoff-top checks top-clock flat-timing
+SIGNOFF_STEPS = signoff-ch signoff-top checks top-clock flat-timing views
 
 .PHONY: signoff signoff-ch signoff-top
 signoff:
@@ -83,5 +83,6 @@ signoff-top:
 # FLOW FRAGMENTS
 include flow/mc_channel.mk
 include flow/thelxinoe_mc.mk
+include flow/views.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk

@@ -84,6 +84,7 @@ Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 - the top's rebuild on route run 9's partition, with its ECO and sign-off; its shift hold on global routes (-42.6 ps at FF), the SRAM lead, the M7 trunk rule (drawn at the minimum width, not yet judged by sign-off's drc)
 - both die-area goals, which the outline at 58% misses since `QUEUE_DEPTH` 5
 - flat timing on final databases of both levels
+- the hand-off views on the final databases of both levels: `make views` has written the partition's from route run 8's final database before its ECO, and the top's only from placed and clock-tree databases, without GDS or SPEF
 - `make signoff` in one piece from an empty build folder within 6.5 hours
 - the existing refresh bench check fails on correct RTL for some seeds (`+seed=24` on main), though sign-off's seed passes
 
@@ -103,11 +104,12 @@ It also needs OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Open
 | `make ch-final`, `make top-final` | each level to GDS, a database after each stage; a stage is redone when its inputs' content changes |
 | `make ch-eco` | after `ch-final`, the partition's ECO on its final database and extraction (clock leaves, slew, setup and hold), routed and written to GDS as the flow variant `eco` |
 | `make top-eco` | after `top-final`, the top's ECO on its final database and extraction (SRAM clock lead, slew, setup, hold in both modes), routed and written to GDS as the flow variant `eco`; the shift mode is timed in sessions of its own before and after |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and every own check below (hours, outside CI) |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each, every own check below and the hand-off views (hours, outside CI) |
 | `make checks` | X check, scan shift of both levels, target check |
 | `make top-clock` | clock report: insertion, skew within each partition and across the hierarchy, regional gate outputs, gate-enable slacks, at SS and FF |
 | `make flat-timing` | flat timing of both levels' final netlists and SPEF, both modes, SS and FF |
-| `make checks-selftest`, `make check-floorplan-selftest`, `make flat-timing-selftest` | each own check failing on its bad inputs |
+| `make views` | hand-off views of both levels from their final databases into `build/views/` (GDS, LEF abstract, Liberty for each mode and corner, netlists with and without supply ports, SPEF, SDC), read back in a fresh OpenROAD session (Integration, section "Views") |
+| `make checks-selftest`, `make check-floorplan-selftest`, `make flat-timing-selftest`, `make views-selftest` | each own check failing on its bad inputs |
 
 `build/` holds every result and is not committed.
 
