@@ -79,7 +79,7 @@ Closed:
 Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
 - detailed routing of route run 9, its final stage, ECO and sign-off, and the partition's mutants on the changed RTL
-- the top's mutants: 23 of 30 on 34179d0, not yet run again on the present RTL. Survivor 5 (a write-group timer of channel 3) is caught by the timing run's new case of writes that hit the ownership cache, when applied by hand; survivor 8 (the reset of one `line_read` copy) is shown unreachable outside reset by the unit proof `wr_path_line_read` (`make formal`), with an assertion in every bench run that each partition reset lasts two cycles; survivor 0 (the way-1 match in the set buffer's fill) lies in logic that the LRU fix leaves reachable only on a miss, where no way matches, and no proof shows that yet
+- the top's mutants: 23 of 30 on 34179d0, not yet run again on the present RTL. Survivor 5 (a write-group timer of channel 3) is caught by the timing run's new case of writes that hit the ownership cache, when applied by hand; survivor 8 (the reset of one `line_read` copy) is shown unreachable outside reset by the unit proof `wr_path_line_read` (`make formal`), with an assertion in every bench run that each partition reset lasts two cycles; survivor 0 (the way-1 match in the set buffer's fill) is unreachable after the LRU fix by the unit proof `own_cache_fill`, since a lookup that reads its set either hits, and the fill takes its way from the hit, or matches neither way
 - the partition's hold cells (15% of its cells in route run 8): classes, scan chains ordered by clock leaf, pin-register latency
 - the top's rebuild on route run 9's partition, with its ECO and sign-off; its shift hold on global routes (-42.6 ps at FF), the SRAM lead, the M7 trunk rule (drawn at the minimum width, not yet judged by sign-off's drc)
 - both die-area goals, which the outline at 58% misses since `QUEUE_DEPTH` 5
