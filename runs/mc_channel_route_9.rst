@@ -143,24 +143,49 @@ Wall times on 8 threads: synthesis 12.0 minutes, global placement 11.4, tree 10.
 Detailed routing
 ----------------
 
-Detailed routing started from this database on 12 threads, with the router at its own iteration limit, to judge the layer and density changes against route run 8's first pass (43,315 violations).
-Its first pass took 45 minutes after pin access and left more violations than route run 8's, at a peak of 32.7 GB:
+Detailed routing ran from this database on 12 threads, with the router at its own iteration limit.
+The first start was stopped by the machine in its third pass; the second start, from the same global-route database on 34179d0's flow files, repeated the first two passes to the violation, and was stopped by hand in its fourth pass because it was not converging.
 
 .. code-block:: none
 
    [INFO DRT-0199]   Number of violations = 51837.
-   [INFO DRT-0267] cpu time = 08:26:04, elapsed time = 00:44:54, memory = 29976.03 (MB), peak = 32723.54 (MB)
-
-Route run 8's first pass left 43,315 on 7% fewer cells.
-The router writes its breakdown by rule only at its fifth pass, so which layers and rules grew is not known yet.
-The lower M2 and M3 demand of global routing did not lower the first pass's count, so the layer adjustments alone do not answer the router's convergence, and the next candidates are the 17% more vias and 10% more wire of route run 9's global routes against route run 8's (1,015,379 and 1,032,854 um; route run 8 already had cut-spacing violations on V3 and V4), which the larger netlist and the longer restitched chains share with the layer change.
-The second pass took 71 minutes and left 12,849 (route run 8: 8,336), at a peak of 36.6 GB:
-
-.. code-block:: none
-
+   [INFO DRT-0267] cpu time = 09:26:16, elapsed time = 00:52:47, memory = 30633.95 (MB), peak = 33687.79 (MB)
    [INFO DRT-0199]   Number of violations = 12849.
-   [INFO DRT-0267] cpu time = 13:25:22, elapsed time = 01:10:46, memory = 33080.04 (MB), peak = 36629.66 (MB)
+   [INFO DRT-0267] cpu time = 14:13:54, elapsed time = 01:16:17, memory = 32081.52 (MB), peak = 36145.82 (MB)
+   [INFO DRT-0199]   Number of violations = 11712.
+   [INFO DRT-0267] cpu time = 12:59:29, elapsed time = 01:08:22, memory = 31777.21 (MB), peak = 36145.82 (MB)
+   [INFO DRT-0195] Start 3rd optimization iteration.
+       Completing 10% with 11712 violations.
 
-The router was still running its third pass when this record was written.
+The third pass took 9% off the second's count in 68 minutes, and the fourth had done a tenth of its work after 11 minutes, so the router would not have ended within hours.
+
+The router prints its count by rule and layer after every pass.
+Against route run 8's first pass, the violations moved up with the demand rather than going away:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First pass
+     - Route run 8 (0.35 / 0.30 / 0.15 / 0.15)
+     - Route run 9 (0.50 / 0.45 / 0 / 0)
+   * - end-of-line keep-out on M2 / M3 / M4 / M5
+     - 11,946 / 2,210 / 1,381 / 78
+     - 10,389 / 1,779 / 4,010 / 911
+   * - shorts on M2 / M3 / M4 / M5
+     - 3,547 / 1,997 / 574 / 154
+     - 2,787 / 1,381 / 2,033 / 1,793
+   * - metal spacing on M2 / M3 / M4 / M5
+     - 1,829 / 3,827 / 608 / 64
+     - 1,824 / 3,415 / 1,729 / 576
+   * - cut spacing on V3 / V4
+     - 624 / 255
+     - 1,138 / 1,849
+   * - all
+     - 43,315
+     - 51,837
+
+After three passes the count is spread over all four layers: 3,534 on M2, 3,206 on M3, 3,043 on M4 and 674 on M5, with 1,022 on V3 and V4.
+Global routing judged M4 and M5 at their full track count, but with ASAP7's via spacing and end-of-line rules on them the detailed router cannot use all of it, so an adjustment of 0 there only moves the crowding up.
+Run 10 takes 0.15 back on M4 and M5, with 0.45 and 0.35 on M2 and M3, and repairs setup once more after the closing full global route.
 
 Not checked: detailed routing to its end, the final stage, the ECO, sign-off and the scan shift of the final netlist.

@@ -20,7 +20,7 @@ The RTL changed after route run 8, each change with its report as reason:
 - the ownership cache gained a set buffer and optional read installs, a fresh unowned write sends no clear, a write's data counts as present a cycle earlier, and `QUEUE_DEPTH` is 5 (merged in e22c1e8), since the workload run of the plan's streams read 5.45 cycles per line against 2.0
 - a lookup hit in the ownership cache makes its way the most recently used at once (4190856), since the bench run `lru` failed with 16 errors: an install racing a hit replaced the line just used
 
-The partition was rebuilt on that RTL in route run 9 (synthesis on 9cfc8fd, tree and global routing on 34179d0), with new layer adjustments, the DFI read-data pins placed along the capture registers and the router left to its own iteration limit. Global routing ended without overflow, with 1,343 hold cells after the tree against 10,694 in route run 8, and setup -52.0 ps at SS on global routes, from `u_rd_path.ret_pending` through the read port into `fetched`. Its detailed routing started on 12 threads, and its first two passes left 51,837 and 12,849 violations (route run 8: 43,315 and 8,336), so the layer change alone does not make the router converge; the router had not ended when this status was written.
+The partition was rebuilt on that RTL in route run 9 (synthesis on 9cfc8fd, tree and global routing on 34179d0), with new layer adjustments, the DFI read-data pins placed along the capture registers and the router left to its own iteration limit. Global routing ended without overflow, with 1,343 hold cells after the tree against 10,694 in route run 8, and setup -52.0 ps at SS on global routes, from `u_rd_path.ret_pending` through the read port into `fetched`. Its detailed router, on 12 threads at its own iteration limit, left 51,837, 12,849 and 11,712 violations after its first three passes (route run 8: 43,315 and 8,336 after two) and was stopped in its fourth as not converging. The first pass's breakdown by rule and layer shows that the adjustments of 0 on M4 and M5 moved the violations up onto M4, M5, V3 and V4 rather than removing them.
 
 The top was taken to global routing in trial run thelxinoe_mc_grt_6 on route run 8's partition, with its DFI buffers below their partition pins and the shift-mode roots balanced. It has not been built on route run 9's partition.
 
@@ -42,7 +42,7 @@ Runs and commits behind the figures:
 | Slew, partition | 320 ps | 145 pins over at SS on route run 8; the ECO trial repaired all of them on estimates | sign-off on route run 8; ECO trial log |
 | Setup at SS, top | positive | -0.3 ps on global routes (trial), passed after routing in route run 4 | trial run thelxinoe_mc_grt_6; sign-off on route run 4 |
 | Hold, top | positive | shift -33.3 ps at SS and -42.6 ps at FF on global routes (trial); func +11.4 ps at SS, +5.9 ps at FF | trial run thelxinoe_mc_grt_6 (flow's own timing) |
-| Router violations | none | partition 8,336 after two passes (route run 8); 51,837 and 12,849 after route run 9's first two passes | runs mc_channel_route_8 and mc_channel_route_9 |
+| Router violations | none | partition 51,837, 12,849 and 11,712 after route run 9's first three passes, stopped as not converging; 8,336 after two passes in route run 8 | runs mc_channel_route_8 and mc_channel_route_9 |
 | Global-route overflow | none | partition 0 (route run 9); top 0 (trial run 6, was 206) | runs mc_channel_route_9, thelxinoe_mc_grt_6 |
 | `mc_clk` insertion delay | at most 600 ps | 543.0 ps at SS, 368.6 ps at FF | `make top-clock`, route runs 4 and 7 |
 | Skew within a partition | 80 ps | 51.6 ps at SS, 47.5 ps at FF | `make top-clock`, route runs 4 and 7 |
@@ -78,7 +78,7 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
-- detailed routing of route run 9, its final stage, ECO and sign-off, and the partition's mutants on the changed RTL
+- the partition's router convergence: route run 9 was stopped at 11,712 violations in its fourth pass, so it has no routed database, final stage, ECO or sign-off; the partition's mutants on the changed RTL were not run
 - the top's mutants: 23 of 30 on 34179d0, not yet run again on the present RTL. Survivor 5 (a write-group timer of channel 3) is caught by the timing run's new case of writes that hit the ownership cache, when applied by hand; survivor 8 (the reset of one `line_read` copy) is shown unreachable outside reset by the unit proof `wr_path_line_read` (`make formal`), with an assertion in every bench run that each partition reset lasts two cycles; survivor 0 (the way-1 match in the set buffer's fill) is unreachable after the LRU fix by the unit proof `own_cache_fill`, since a lookup that reads its set either hits, and the fill takes its way from the hit, or matches neither way
 - the partition's hold cells (15% of its cells in route run 8): classes, scan chains ordered by clock leaf, pin-register latency
 - the top's rebuild on route run 9's partition, with its ECO and sign-off; its shift hold on global routes (-42.6 ps at FF), the SRAM lead, the M7 trunk rule (drawn at the minimum width, not yet judged by sign-off's drc)
