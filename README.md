@@ -58,7 +58,7 @@ Runs and commits behind the figures:
 | Throughput, worst channel | at most 2.0 cycles per line | 2.000 on the read and write streams, 2.164 with refresh counted, 8.77 mixed | bench run `+test=workload` on fd6f924 |
 | Coverage, lines and branches | 90% | 99.9% and 99.3% | sign-off `coverage` on e778b69 |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 26 of 30 and 14 of 20 | `--only mutants` of mc_channel on 26c10ac (before the RTL changes) |
-| Mutants caught, top | 26 of 30, 14 of 20 | 23 of 30 and 14 of 20 on the present RTL (26 of 30 on 415124f, before the RTL changes drew new mutants) | `--only design,bench,mutants` on 34179d0 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 24 of 30 and 14 of 20, with no survivor tried for equivalence (its proof was killed for memory) | `--only design,bench,mutants -j 8` on b772ba0 |
 | Synthesized size, partition | 109,500 cells (1.5 x 73,000) | 86,948 cells in all | route run 9's synthesis |
 | Synthesized size, top | 93,000 cells (1.5 x 62,000) | 85,621 cells in all (sign-off `size` passes) | `signoff run --only size` on the top's synthesis of the RTL of e22c1e8 |
 
@@ -79,7 +79,7 @@ Closed:
 Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
 - the partition's router convergence: route run 9 was stopped at 11,712 violations in its fourth pass, so it has no routed database, final stage, ECO or sign-off; the partition's mutants on the changed RTL were not run
-- the top's mutants: 23 of 30 on 34179d0, not yet run again on the present RTL. Survivor 5 (a write-group timer of channel 3) is caught by the timing run's new case of writes that hit the ownership cache, when applied by hand; survivor 8 (the reset of one `line_read` copy) is shown unreachable outside reset by the unit proof `wr_path_line_read` (`make formal`), with an assertion in every bench run that each partition reset lasts two cycles; survivor 0 (the way-1 match in the set buffer's fill) is unreachable after the LRU fix by the unit proof `own_cache_fill`, since a lookup that reads its set either hits, and the fill takes its way from the hit, or matches neither way
+- the top's mutants: 24 of 30 and 14 of 20 on b772ba0, where the check's equivalence proof of the survivors was stopped by the out-of-memory killer beside a global route, so it must run again alone. Survivor 5 (a write-group timer of channel 3) is now caught by the timing run's case of writes that hit the ownership cache; survivor 8 (the reset of one `line_read` copy) is shown unreachable outside reset by the unit proof `wr_path_line_read` (`make formal`), with an assertion in every bench run that each partition reset lasts two cycles; survivor 0 (the way-1 match in the set buffer's fill) is unreachable after the LRU fix by the unit proof `own_cache_fill`; survivors 14, 15, 18 and 27 are as before
 - the partition's hold cells (15% of its cells in route run 8): classes, scan chains ordered by clock leaf, pin-register latency
 - the top's rebuild on route run 9's partition, with its ECO and sign-off; its shift hold on global routes (-42.6 ps at FF), the SRAM lead, the M7 trunk rule (drawn at the minimum width, not yet judged by sign-off's drc)
 - both die-area goals, which the outline at 58% misses since `QUEUE_DEPTH` 5
