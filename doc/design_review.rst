@@ -177,8 +177,8 @@ Each finding below names the change that answers it and the run or test that sho
    * - R11
      - The top's mutants were 25 of 30 against 26.
      - A refresh case for survivor 25, a proof that survivor 26 cannot be reached, and a count of held write-buffer lines in every bench run for survivor 13.
-     - ``signoff run --only mutants`` on 415124f: 26 of 30 and 14 of 20; ``make formal``.
+     - ``signoff run --only mutants`` on 415124f: 26 of 30 and 14 of 20; ``make formal``. The RTL changes since drew new survivors 0, 5 and 8: survivor 5 is caught by the timing run's case of writes that hit the ownership cache, and 0 and 8 are shown unreachable by the unit proofs ``own_cache_fill`` and ``wr_path_line_read``. On b772ba0 the check read 24 of 30 and 14 of 20, with its equivalence proof of the survivors stopped for memory, so the finding is open until the check runs alone.
    * - R12
      - ``make signoff`` from an empty folder must finish in 6.5 hours.
-     - Open. Route run 9's stages to global routing took 80 minutes on 8 threads; the top's front end is to run on the partition's global-route views while the partition routes.
+     - Open. Route run 9's stages to global routing took 80 minutes on 8 threads, and its router's first three passes took 53, 76 and 68 minutes on 12 threads without converging, so the partition alone is beyond the budget until the router converges. The top's front end ran to its tree on route run 9's global-route views beside the partition's router (run flow_top10, 44 minutes for the tree stage on 2 threads).
      - Not yet run in one piece.
