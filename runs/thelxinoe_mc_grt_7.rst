@@ -27,7 +27,15 @@ Floorplan and tree
 
 The die follows the partition's outline and is 182,591 um2 against the goal of 177,500 um2.
 The DFI buffers sit below their pins as in run 6, and the shift-mode roots are within 1.6 ps at SS and 11.0 ps at FF after the tree.
-At the end of the tree stage the flow's own timing has setup at +3.4 ps and hold at +1.6 ps, after 1,429 hold buffers in the first start's tree.
+Hold repair in the tree stage inserted 2,289 buffers (first start: 1,429) and reached +0.8 ps, and then stopped on an error that the flow reports and passes over:
+
+.. code-block:: none
+
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'dfi0_rddata_w0[72]'.
+   [WARNING FLW-1036] Hold repair stopped: RSZ-3009
+
+``dfi0_rddata_w0[72]`` is a top input that drives the partition's read-data pin directly, so the resizer had no load to buffer; why it picked that pin is not yet traced.
+At the end of the tree stage the flow's own timing has setup at +3.4 ps and hold at +1.6 ps.
 The tree stage took 64 minutes on 2 threads beside the partition's router (44 minutes in the first start).
 
 The clock report on the first start's tree database, with placement estimates (``make top-clock``), gave an insertion of 628.4 ps at SS against 600 ps and SRAM leads of -4.9 to 23.1 ps at SS.
