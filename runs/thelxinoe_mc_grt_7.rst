@@ -34,7 +34,7 @@ Hold repair in the tree stage inserted 2,289 buffers (first start: 1,429) and re
    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'dfi0_rddata_w0[72]'.
    [WARNING FLW-1036] Hold repair stopped: RSZ-3009
 
-``dfi0_rddata_w0[72]`` is a top input that drives the partition's read-data pin directly, so the resizer had no load to buffer; why it picked that pin is not yet traced.
+The resizer found no load to buffer behind the port ``dfi0_rddata_w0[72]``; the cause is not yet traced.
 At the end of the tree stage the flow's own timing has setup at +3.4 ps and hold at +1.6 ps.
 The tree stage took 64 minutes on 2 threads beside the partition's router (44 minutes in the first start).
 
