@@ -30,13 +30,16 @@ utl::info FLW 1042 [format "Clock pin %s redrawn on %s, %.3f to %.3f um at y %.3
   [$layer getName] [expr {double($x0) / $dbu}] [expr {double($x0 + $length) / $dbu}] [expr {double($y) / $dbu}]]
 
 # LAYER ADJUSTMENTS
-# Detailed routing of route run 8 left most of its violations on M2 and M3
-# (end-of-line keep-out, spacing and shorts), where global routing had put
-# 252,000 and 529,000 track units against 191,000 and 335,000 on M4 and M5
-# (0.35, 0.30, 0.15 and 0.15). Holding back half of M2 and 0.45 of M3, and
-# nothing on M4 and M5, moved 16% of the M2 and 22% of the M3 demand up on
-# the same placement, without overflow, for 0.7% more wire and 6% more vias.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.0
-set_global_routing_layer_adjustment M5 0.0
+# Route run 8 (0.35, 0.30, 0.15 and 0.15 on M2 to M5) left most of its router
+# violations on M2 and M3. Route run 9 held back 0.50 and 0.45 there and nothing
+# on M4 and M5, and its first router pass moved them up rather than removing
+# them: against route run 8, end-of-line keep-out on M4 rose from 1,381 to
+# 4,010, shorts on M5 from 154 to 1,793 and V4 cut spacing from 255 to 1,849,
+# while M2's keep-out fell only from 11,946 to 10,389 (51,837 in all, 43,315
+# before). M4 and M5 keep 0.15 for the router's own detours, with M2 and M3
+# between the two runs' settings (trial E of run mc_channel_grt_10, without
+# overflow on route run 8's tree).
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15

@@ -74,6 +74,18 @@ for {set round 1} {$round <= 3} {incr round} {
 # the stage if overflow remains.
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
+# SETUP ON THE FINAL ROUTES
+# The full route takes new paths for nets that setup repair had judged on the
+# incremental routes: on route run 9 setup went from +3.2 to -52.0 ps at SS
+# (u_rd_path.ret_pending into fetched and ret_data). A last setup repair reads
+# the final routes, and its few edits are routed incrementally, with no
+# congestion allowed.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 # CHECKS
 estimate_parasitics -global_routing
 set corner_report $::env(REPORTS_DIR)/5_1_grt_corners.rpt
