@@ -22,28 +22,30 @@ The RTL changed after route run 8, each change with its report as reason:
 
 The partition was rebuilt on that RTL in route run 9 (synthesis on 9cfc8fd, tree and global routing on 34179d0), with new layer adjustments, the DFI read-data pins placed along the capture registers and the router left to its own iteration limit. Global routing ended without overflow, with 1,343 hold cells after the tree against 10,694 in route run 8, and setup -52.0 ps at SS on global routes, from `u_rd_path.ret_pending` through the read port into `fetched`. Its detailed router, on 12 threads at its own iteration limit, left 51,837, 12,849 and 11,712 violations after its first three passes (route run 8: 43,315 and 8,336 after two) and was stopped in its fourth as not converging. The first pass's breakdown by rule and layer shows that the adjustments of 0 on M4 and M5 moved the violations up onto M4, M5, V3 and V4 rather than removing them.
 
-The top was taken to global routing in trial run thelxinoe_mc_grt_6 on route run 8's partition, with its DFI buffers below their partition pins and the shift-mode roots balanced. It has not been built on route run 9's partition.
+Route run 10 takes route run 9's tree with 0.15 back on M4 and M5 and a last setup repair after the closing full global route (0814e33). Its global routing ended without overflow and with setup at +5.2 ps at SS, where the closing full route had again left -265.6 ps for the last repair to mend. Its detailed routing has not run to the end.
+
+The top was built on route run 9's partition views in run thelxinoe_mc_grt_7 (RTL of 9b03130, with the LRU fix): die 633.798 x 288.090 um (182,591 um2), DFI buffers below their partition pins, shift-mode roots within 1.6 ps at SS after the tree, and global routing without overflow.
 
 Runs and commits behind the figures:
 
-- partition layout: route run 9 (synthesis on 9cfc8fd, tree and global routing on 34179d0); before it, route run 8 (6acfda7), the last partition with a final database
+- partition layout: route run 9 (synthesis on 9cfc8fd, tree and global routing on 34179d0, detailed routing stopped in its fourth pass); route run 10 (global routing on 0814e33 from route run 9's tree); before them, route run 8 (6acfda7), the last partition with a final database
 - partition layer trials: run mc_channel_grt_10 on route run 8's tree database
 - partition ECO: trial on route run 8's final database on 0fab759, through repair and incremental global routing
-- top layout: trial run thelxinoe_mc_grt_6 (9139fe0) to global routing; route run 4 (6acfda7) the last routed top
+- top layout: run thelxinoe_mc_grt_7 (9b03130) to global routing on route run 9's partition; trial run thelxinoe_mc_grt_6 (9139fe0) on route run 8's; route run 4 (6acfda7) the last routed top
 - partition sign-off: `signoff run signoff/mc_channel.toml --record -j 4` on 6028c52 (route run 7); on route run 8 before its ECO, `--only structure,equiv,rtl` and `--only slack,electrical,clocks` with a copy of the configuration that names the base variant
 - top sign-off: `signoff run signoff/thelxinoe_mc.toml --record -j 8` on 6ba2ef5 (route run 3); on 6acfda7 (route run 4) stopped with the machine after 14 checks; `--only mutants` on 415124f; `--only size` on the top's synthesis of c6ef432
-- bench: `signoff run --only design,bench` on fd6f924 (the ownership-cache fix) and on 415124f (the mutant tests)
-- own checks: `make top-clock` and `make scan-shift-top` on route run 4; `make check-targets` on route run 3; `make flat-timing` on feab995 (route run 3); `make scan-shift` on route run 8; `make formal` on cc7c799
+- bench: `signoff run --only lock,design,bench` on 5d879ef (17 of 17), `--only design,bench,mutants -j 8` on b772ba0
+- own checks: `make top-clock` and `make scan-shift-top` on route run 4; `make check-targets` on route run 3; `make flat-timing` on feab995 (route run 3); `make scan-shift` on route run 8; `make formal` on b772ba0 (three unit proofs)
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, partition | positive | -52.0 ps at SS on route run 9's global routes (8 endpoints, `ret_pending` into `fetched` and `ret_data`); route run 8 after routing -55.8 ps from `line_read`, which the RTL now copies | route run 9 global routes (flow estimate); sign-off `--only slack` on route run 8 |
-| Hold at FF, partition | positive | -21.0 ps at FF on route run 9's global routes (201 endpoints); route run 8 after routing -4.7 ps | route run 9 global routes; sign-off on route run 8 |
+| Setup at SS, partition | positive | +5.2 ps on route run 10's global routes (route run 9: -52.0 ps); route run 8 after routing -55.8 ps from `line_read`, which the RTL now copies | route run 10 global routes (flow estimate); sign-off `--only slack` on route run 8 |
+| Hold at FF, partition | positive | -19.3 ps at FF on route run 10's global routes (229 endpoints); route run 8 after routing -4.7 ps | route run 10 global routes; sign-off on route run 8 |
 | Slew, partition | 320 ps | 145 pins over at SS on route run 8; the ECO trial repaired all of them on estimates | sign-off on route run 8; ECO trial log |
 | Setup at SS, top | positive | -0.3 ps on global routes (trial), passed after routing in route run 4 | trial run thelxinoe_mc_grt_6; sign-off on route run 4 |
 | Hold, top | positive | shift -33.3 ps at SS and -42.6 ps at FF on global routes (trial); func +11.4 ps at SS, +5.9 ps at FF | trial run thelxinoe_mc_grt_6 (flow's own timing) |
 | Router violations | none | partition 51,837, 12,849 and 11,712 after route run 9's first three passes, stopped as not converging; 8,336 after two passes in route run 8 | runs mc_channel_route_8 and mc_channel_route_9 |
-| Global-route overflow | none | partition 0 (route run 9); top 0 (trial run 6, was 206) | runs mc_channel_route_9, thelxinoe_mc_grt_6 |
+| Global-route overflow | none | partition 0 (route runs 9 and 10); top 0 (runs 6 and 7, was 206) | runs mc_channel_route_10, thelxinoe_mc_grt_7 |
 | `mc_clk` insertion delay | at most 600 ps | 543.0 ps at SS, 368.6 ps at FF | `make top-clock`, route runs 4 and 7 |
 | Skew within a partition | 80 ps | 51.6 ps at SS, 47.5 ps at FF | `make top-clock`, route runs 4 and 7 |
 | Skew across the hierarchy | 100 ps | 68.8 ps at SS, 57.0 ps at FF | `make top-clock`, route runs 4 and 7 |
@@ -51,7 +53,7 @@ Runs and commits behind the figures:
 | SRAM clock ahead of its input registers | 40 to 60 ps | 58.0 to 111.9 ps at SS (missed) | `make top-clock`, route runs 4 and 7 |
 | Flat timing across the hierarchy | positive | func setup -92.1 ps at SS, hold -13.3 ps at FF; shift hold -474.2 ps at SS | `make flat-timing` on feab995, route run 3 |
 | Partition outline | goal 23,400 um2 | 24,383 um2 (125.6 x 194.1 um) at 58%, over the goal since `QUEUE_DEPTH` 5 | route run 9's floorplan |
-| Top die | goal 177,500 um2 | 177,447 um2 on route run 8's partition; about 182,900 um2 on route run 9's | trial run thelxinoe_mc_grt_6; die rule of the top's floorplan |
+| Top die | goal 177,500 um2 | 182,591 um2 (633.798 x 288.090 um) on route run 9's partition; 177,447 um2 on route run 8's | runs thelxinoe_mc_grt_7 and thelxinoe_mc_grt_6 |
 | Partition utilization at start | 58% | 58% (65% after the tree) | route run 9's floorplan and tree reports |
 | SLVT share | at most 25% | partition 9.7% (route run 8), top 5.94% (route run 3) | final report of route run 8; `make check-targets` |
 | Static IR drop, top + partition | 2.5% (2.0 + 0.5) | summed 1.71% (VDD) and 1.70% (VSS) | `make check-targets` on route runs 7 and 3 |
@@ -73,18 +75,21 @@ Closed:
 - coverage of lines and branches in CI, and the four-state X check (`make xcheck`)
 - both flows on a designed floorplan, with scan chains swapped and stitched by our own scripts, pin registers at their pins, and gated clock groups balanced by our own tree hooks
 - the partition's ECO stage through repair and incremental global routing (GRT-0703 fixed)
+- `make views` for both levels with its read-back check and self-test, `make top-clock` writing its tables to doc/clock_report.rst, and the integration notes and Interface brought up to the RTL
 - the top's DFI channel: no global-route overflow with its port buffers below their partition pins
 - clock targets on routed databases except the SRAM lead, scan shift of the final netlists, flat timing as a script, and the other own checks, each seen to fail on its bad inputs
 
 Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
-- the partition's router convergence: route run 9 was stopped at 11,712 violations in its fourth pass, so it has no routed database, final stage, ECO or sign-off; the partition's mutants on the changed RTL were not run
+- the partition's router convergence: route run 9 was stopped at 11,712 violations in its fourth pass, so the present RTL has no routed partition, final stage, ECO or sign-off
 - the top's mutants: 24 of 30 and 14 of 20 on b772ba0, where the check's equivalence proof of the survivors was stopped by the out-of-memory killer beside a global route, so it must run again alone. Survivor 5 (a write-group timer of channel 3) is now caught by the timing run's case of writes that hit the ownership cache; survivor 8 (the reset of one `line_read` copy) is shown unreachable outside reset by the unit proof `wr_path_line_read` (`make formal`), with an assertion in every bench run that each partition reset lasts two cycles; survivor 0 (the way-1 match in the set buffer's fill) is unreachable after the LRU fix by the unit proof `own_cache_fill`; survivors 14, 15, 18 and 27 are as before
 - the partition's hold cells (15% of its cells in route run 8): classes, scan chains ordered by clock leaf, pin-register latency
-- the top's rebuild on route run 9's partition, with its ECO and sign-off; its shift hold on global routes (-42.6 ps at FF), the SRAM lead, the M7 trunk rule (drawn at the minimum width, not yet judged by sign-off's drc)
+- the top's routing, ECO and sign-off on the present partition (run thelxinoe_mc_grt_7 reached global routing); its tree stage's hold repair stopped with RSZ-3009 on `dfi0_rddata_w0[72]` after 2,289 buffers, not yet traced; the SRAM lead, where the flow's estimate (44.8 to 59.9 ps) and the clock report's on placement estimates (-4.9 to 23.1 ps) disagree; the M7 trunk rule (drawn at the minimum width, not yet judged by sign-off's drc)
+- the closing full global route of the partition's repair hook undoes setup repair (route run 10: -265.6 ps before the last repair, +5.2 ps after), so its routes are changed by the router more than a full route should
 - both die-area goals, which the outline at 58% misses since `QUEUE_DEPTH` 5
 - flat timing on final databases of both levels
-- the hand-off views on the final databases of both levels: `make views` has written the partition's from route run 8's final database before its ECO, and the top's only from placed and clock-tree databases, without GDS or SPEF
+- the hand-off views on the final databases of both levels: `make views` has written the partition's from route run 8's final database before its ECO, and the top's only from placed and clock-tree databases, without GDS or SPEF. The SDC copies source sign-off's port-budget script rather than giving the delays written out, and the top's abstract obstructs every layer over the PLL keep-out
+- the partition's mutants on the changed RTL, and the top's mutant check on its own, so that its equivalence proof of the survivors can finish
 - `make signoff` in one piece from an empty build folder within 6.5 hours
 - the existing refresh bench check fails on correct RTL for some seeds (`+seed=24` on main), though sign-off's seed passes
 
