@@ -85,7 +85,6 @@ Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 - the top's mutants: 24 of 30 and 14 of 20 on b772ba0, where the check's equivalence proof of the survivors was stopped by the out-of-memory killer beside a global route, so it must run again alone. Survivor 5 (a write-group timer of channel 3) is now caught by the timing run's case of writes that hit the ownership cache; survivor 8 (the reset of one `line_read` copy) is shown unreachable outside reset by the unit proof `wr_path_line_read` (`make formal`), with an assertion in every bench run that each partition reset lasts two cycles; survivor 0 (the way-1 match in the set buffer's fill) is unreachable after the LRU fix by the unit proof `own_cache_fill`; survivors 14, 15, 18 and 27 are as before
 - the partition's hold cells (15% of its cells in route run 8): classes, scan chains ordered by clock leaf, pin-register latency
 - the top's routing, ECO and sign-off on the present partition (run thelxinoe_mc_grt_7 reached global routing); its tree stage's hold repair stopped with RSZ-3009 on `dfi0_rddata_w0[72]` after 2,289 buffers, not yet traced; the SRAM lead, where the flow's estimate (44.8 to 59.9 ps) and the clock report's on placement estimates (-4.9 to 23.1 ps) disagree; the M7 trunk rule (drawn at the minimum width, not yet judged by sign-off's drc)
-- the closing full global route of the partition's repair hook undoes setup repair (route run 10: -265.6 ps before the last repair, +5.2 ps after), so its routes are changed by the router more than a full route should
 - both die-area goals, which the outline at 58% misses since `QUEUE_DEPTH` 5
 - flat timing on final databases of both levels
 - the hand-off views on the final databases of both levels: `make views` has written the partition's from route run 8's final database before its ECO, and the top's only from placed and clock-tree databases, without GDS or SPEF. The SDC copies source sign-off's port-budget script rather than giving the delays written out, and the top's abstract obstructs every layer over the PLL keep-out
