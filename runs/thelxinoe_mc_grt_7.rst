@@ -1,7 +1,7 @@
 thelxinoe_mc global routing, run 7
 ==================================
 
-Run 7 took the top from synthesis towards global routing on the partition of route run 9 (125.604 x 194.130 um), beside that partition's detailed router, on 2 to 4 threads.
+Run 7 took the top from synthesis to global routing on the partition of route run 9 (125.604 x 194.130 um), beside that partition's detailed router, on 2 to 4 threads.
 Its synthesis read the RTL of 9b03130, with the ownership cache's LRU fix, and its partition views came from route run 9's global-route database.
 
 A first start took the views from route run 9's tree database and stopped in global routing:
@@ -40,3 +40,28 @@ The tree stage took 64 minutes on 2 threads beside the partition's router (44 mi
 
 The clock report on the first start's tree database, with placement estimates (``make top-clock``), gave an insertion of 628.4 ps at SS against 600 ps and SRAM leads of -4.9 to 23.1 ps at SS.
 The flow's own estimate of the SRAM leads, from its clock wire setting, was 44.8 to 59.9 ps, so the two estimates disagree by about 40 ps, and only the routed layout can settle the lead.
+
+Global routing
+--------------
+
+The start from the tree database was stopped twice by hand and by the out-of-memory killer beside the partition's runs, and the third ended its first full route without overflow after 2 rounds:
+
+.. code-block:: none
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1741409        362841           20.84%             0 /  0 /  0
+   M3             2329793        502989           21.59%             0 /  0 /  0
+   M4             1793560        254706           14.20%             0 /  0 /  0
+   M5             1862362        231465           12.43%             0 /  0 /  0
+   M6             2105175        104168            4.95%             0 /  0 /  0
+   M7             3003537         42705            1.42%             0 /  0 /  0
+
+The hold repair on the global routes then stopped the stage, on the same bit of another channel's read data as in the tree stage:
+
+.. code-block:: none
+
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'dfi1_rddata_w0[72]'.
+
+Bit 72 of each channel's read data is the odd beat's ownership copy, which the partition reads, and its port drives the DFI buffer that the floorplan fixes below the partition pin.
+Why the resizer finds no load to buffer there is not yet traced, so the run has no global-route database, and its shift hold on global routes is not known.

@@ -24,7 +24,7 @@ The partition was rebuilt on that RTL in route run 9 (synthesis on 9cfc8fd, tree
 
 Route run 10 takes route run 9's tree with 0.15 back on M4 and M5 and a last setup repair after the closing full global route (0814e33). Its global routing ended without overflow and with setup at +5.2 ps at SS, where the closing full route had again left -265.6 ps for the last repair to mend. Its detailed routing has not run to the end.
 
-The top was built on route run 9's partition views in run thelxinoe_mc_grt_7 (RTL of 9b03130, with the LRU fix): die 633.798 x 288.090 um (182,591 um2), DFI buffers below their partition pins, shift-mode roots within 1.6 ps at SS after the tree, and global routing without overflow.
+The top was built on route run 9's partition views in run thelxinoe_mc_grt_7 (RTL of 9b03130, with the LRU fix): die 633.798 x 288.090 um (182,591 um2), DFI buffers below their partition pins, shift-mode roots within 1.6 ps at SS after the tree, and a first global route without overflow, after which the hold repair stopped the stage with RSZ-3009 on `dfi1_rddata_w0[72]`.
 
 Runs and commits behind the figures:
 
@@ -84,7 +84,7 @@ Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 - the partition's router convergence: route run 9 was stopped at 11,712 violations in its fourth pass, so the present RTL has no routed partition, final stage, ECO or sign-off
 - the top's mutants: 24 of 30 and 14 of 20 on b772ba0, where the check's equivalence proof of the survivors was stopped by the out-of-memory killer beside a global route, so it must run again alone. Survivor 5 (a write-group timer of channel 3) is now caught by the timing run's case of writes that hit the ownership cache; survivor 8 (the reset of one `line_read` copy) is shown unreachable outside reset by the unit proof `wr_path_line_read` (`make formal`), with an assertion in every bench run that each partition reset lasts two cycles; survivor 0 (the way-1 match in the set buffer's fill) is unreachable after the LRU fix by the unit proof `own_cache_fill`; survivors 14, 15, 18 and 27 are as before
 - the partition's hold cells (15% of its cells in route run 8): classes, scan chains ordered by clock leaf, pin-register latency
-- the top's routing, ECO and sign-off on the present partition (run thelxinoe_mc_grt_7 reached global routing); its tree stage's hold repair stopped with RSZ-3009 on `dfi0_rddata_w0[72]` after 2,289 buffers, not yet traced; the SRAM lead, where the flow's estimate (44.8 to 59.9 ps) and the clock report's on placement estimates (-4.9 to 23.1 ps) disagree; the M7 trunk rule (drawn at the minimum width, not yet judged by sign-off's drc)
+- the top's routing, ECO and sign-off on the present partition (run thelxinoe_mc_grt_7 reached global routing); its hold repair stopped with RSZ-3009 on bit 72 of a channel's read data in the tree stage (after 2,289 buffers) and again on global routes, not yet traced; the SRAM lead, where the flow's estimate (44.8 to 59.9 ps) and the clock report's on placement estimates (-4.9 to 23.1 ps) disagree; the M7 trunk rule (drawn at the minimum width, not yet judged by sign-off's drc)
 - both die-area goals, which the outline at 58% misses since `QUEUE_DEPTH` 5
 - flat timing on final databases of both levels
 - the hand-off views on the final databases of both levels: `make views` has written the partition's from route run 8's final database before its ECO, and the top's only from placed and clock-tree databases, without GDS or SPEF. The SDC copies source sign-off's port-budget script rather than giving the delays written out, and the top's abstract obstructs every layer over the PLL keep-out
