@@ -56,3 +56,25 @@ The closing full route again undid the setup that the repairs on incremental rou
      - 1,043,842 um
 
 M5 carries 19% less than in route run 9 and M3 21% more, with 2% fewer vias.
+
+First router pass, partial
+--------------------------
+
+The router's first pass was started from this database on 12 threads, only to compare its running count with route run 9's at the same point of the pass, since both passes walk the same die in the same order from the same placement.
+It was stopped before the end of the pass, with the session's time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First pass
+     - Route run 9
+     - Route run 10
+   * - violations at 30%
+     - 14,529 (6 minutes)
+     - 11,460 (7 minutes)
+   * - violations at the end
+     - 51,837
+     - not reached
+
+At the first reading the count is 21% below route run 9's.
+This is the first third of the die only, so it shows the direction and not the pass's result, and detailed routing of run 10 to its end is the next run.
