@@ -7,7 +7,7 @@ The chip therefore sees the top's abstract with four placements of the partition
 Ports and registers are given in Interface, and the targets and budgets in Specification, section "Targets and timing budgets".
 
 No layout of the present RTL has been finished.
-The partition of the present RTL reached global routing (mc_channel routing, run 9), but its detailed router did not converge, and the top has been built on it only to its clock tree.
+The partition of the present RTL reached global routing (mc_channel routing, run 9), but its detailed router did not converge, and the top has been built on it to its first global route, where its hold repair stopped.
 Every figure below therefore names the run it comes from, and a figure that the present design does not have yet is marked as not measured.
 
 Outline
