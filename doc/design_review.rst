@@ -137,7 +137,7 @@ Each finding below names the change that answers it and the run or test that sho
    * - R1
      - The partition's detailed router was capped at two passes (43,315 then 8,336 violations, 33.5 GB). Global routing loaded M2 and M3 to 58% and 71% and M4 and M5 to 28% and 51%, and the violations sat on M2 and M3 (end-of-line keep-out, spacing, shorts) and in the crowded line-buffer strip.
      - Global-route adjustments of 0.50, 0.45, 0 and 0 on M2 to M5, the line-buffer strip held to 80% in global placement, the DFI read-data pins placed along the capture registers, and the router left to its own iteration limit.
-     - Run mc_channel_grt_10 (16% of the M2 and 22% of the M3 demand moved up, no overflow). In route run 9 the router left 51,837, 12,849 and 11,712 violations after three passes and was stopped as not converging. Its first pass against route run 8's shows the crowding moved up: end-of-line keep-out on M4 1,381 to 4,010, shorts on M5 154 to 1,793, V4 cut spacing 255 to 1,849, while M2's keep-out fell only from 11,946 to 10,389. Open. Route run 10 takes 0.15 back on M4 and M5, and its first router pass, read at 30% of the die, counted 11,460 violations against route run 9's 14,529 at the same point; it has not been routed to the end.
+     - Run mc_channel_grt_10 (16% of the M2 and 22% of the M3 demand moved up, no overflow). In route run 9 the router left 51,837, 12,849 and 11,712 violations after three passes and was stopped as not converging. Its first pass against route run 8's shows the crowding moved up: end-of-line keep-out on M4 1,381 to 4,010, shorts on M5 154 to 1,793, V4 cut spacing 255 to 1,849, while M2's keep-out fell only from 11,946 to 10,389. Open. Route run 10 takes 0.15 back on M4 and M5, and its first router pass counted 11,460 and 21,221 violations at 30% and 60% of the die, against route run 9's 14,529 and 23,208 at the same points, so the change alone is not enough; it has not been routed to the end.
    * - R2
      - Hold repair added 11,865 cells (15% of the partition) behind a tree with 108 ps of latency spread.
      - A report splits hold endpoints and hold cells by class. The scan chains are stitched again after the tree, leaf by leaf from the latest leaf to the earliest, so that 17,393 of 19,099 links share a leaf. The port registers' clock was moved earlier in three ways, and each gained nothing or broke hold on the short pipelines behind them, so their delay cells stay.

@@ -72,9 +72,12 @@ It was stopped before the end of the pass, with the session's time.
    * - violations at 30%
      - 14,529 (6 minutes)
      - 11,460 (7 minutes)
+   * - violations at 60%
+     - 23,208 (24 minutes)
+     - 21,221 (25 minutes)
    * - violations at the end
      - 51,837
      - not reached
 
-At the first reading the count is 21% below route run 9's.
-This is the first third of the die only, so it shows the direction and not the pass's result, and detailed routing of run 10 to its end is the next run.
+At 30% the count is 21% below route run 9's, and at 60% it is 9% below, since the second reading added 9,761 violations against route run 9's 8,679.
+The change helps the first part of the die and not the middle, so it is not enough alone, and the next step is to find where the middle part's violations sit (the router's report is written only at the end of a pass) before detailed routing of run 10 runs to its end.

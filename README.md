@@ -22,7 +22,7 @@ The RTL changed after route run 8, each change with its report as reason:
 
 The partition was rebuilt on that RTL in route run 9 (synthesis on 9cfc8fd, tree and global routing on 34179d0), with new layer adjustments, the DFI read-data pins placed along the capture registers and the router left to its own iteration limit. Global routing ended without overflow, with 1,343 hold cells after the tree against 10,694 in route run 8, and setup -52.0 ps at SS on global routes, from `u_rd_path.ret_pending` through the read port into `fetched`. Its detailed router, on 12 threads at its own iteration limit, left 51,837, 12,849 and 11,712 violations after its first three passes (route run 8: 43,315 and 8,336 after two) and was stopped in its fourth as not converging. The first pass's breakdown by rule and layer shows that the adjustments of 0 on M4 and M5 moved the violations up onto M4, M5, V3 and V4 rather than removing them.
 
-Route run 10 takes route run 9's tree with 0.15 back on M4 and M5 and a last setup repair after the closing full global route (0814e33). Its global routing ended without overflow and with setup at +5.2 ps at SS, where the closing full route had again left -265.6 ps for the last repair to mend. Its router's first pass, read at 30% and stopped there for the session's time, counted 11,460 violations against route run 9's 14,529 at the same point; its detailed routing has not run to the end.
+Route run 10 takes route run 9's tree with 0.15 back on M4 and M5 and a last setup repair after the closing full global route (0814e33). Its global routing ended without overflow and with setup at +5.2 ps at SS, where the closing full route had again left -265.6 ps for the last repair to mend. Its router's first pass, read part-way and stopped for the session's time, counted 11,460 violations at 30% and 21,221 at 60%, against route run 9's 14,529 and 23,208 at the same points; its detailed routing has not run to the end.
 
 The top was built on route run 9's partition views in run thelxinoe_mc_grt_7 (RTL of 9b03130, with the LRU fix): die 633.798 x 288.090 um (182,591 um2), DFI buffers below their partition pins, shift-mode roots within 1.6 ps at SS after the tree, and a first global route without overflow, after which the hold repair stopped the stage with RSZ-3009 on `dfi1_rddata_w0[72]`.
 
@@ -44,7 +44,7 @@ Runs and commits behind the figures:
 | Slew, partition | 320 ps | 145 pins over at SS on route run 8; the ECO trial repaired all of them on estimates | sign-off on route run 8; ECO trial log |
 | Setup at SS, top | positive | -0.3 ps on global routes (trial), passed after routing in route run 4 | trial run thelxinoe_mc_grt_6; sign-off on route run 4 |
 | Hold, top | positive | shift -33.3 ps at SS and -42.6 ps at FF on global routes (trial); func +11.4 ps at SS, +5.9 ps at FF | trial run thelxinoe_mc_grt_6 (flow's own timing) |
-| Router violations | none | partition 51,837, 12,849 and 11,712 after route run 9's first three passes, stopped as not converging; route run 10's first pass 11,460 at 30% (route run 9: 14,529 there) | runs mc_channel_route_9 and mc_channel_route_10 |
+| Router violations | none | partition 51,837, 12,849 and 11,712 after route run 9's first three passes, stopped as not converging; route run 10's first pass 21,221 at 60% (route run 9: 23,208 there) | runs mc_channel_route_9 and mc_channel_route_10 |
 | Global-route overflow | none | partition 0 (route runs 9 and 10); top 0 (runs 6 and 7, was 206) | runs mc_channel_route_10, thelxinoe_mc_grt_7 |
 | `mc_clk` insertion delay | at most 600 ps | 543.0 ps at SS, 368.6 ps at FF | `make top-clock`, route runs 4 and 7 |
 | Skew within a partition | 80 ps | 51.6 ps at SS, 47.5 ps at FF | `make top-clock`, route runs 4 and 7 |
