@@ -162,3 +162,7 @@ export POST_FINAL_REPORT_TCL = $(CH_ROOT)/flow/mc_channel/final.tcl
 # Last pass of the ECO's detailed router, counted from 0 (a value of 1 runs
 # two passes). Empty leaves the router at its own limit.
 export ECO_ROUTE_END_ITERATION ?=
+# Stepped route of the ECO and of a resumed route, at most this many steps
+# after the incremental one. Empty runs the router's own schedule.
+export ROUTE_STEPS_TCL = $(CH_ROOT)/flow/common/route_steps.tcl
+export ROUTE_STEPS ?= 24

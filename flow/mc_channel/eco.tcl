@@ -305,14 +305,22 @@ if {$::env(SKIP_DETAILED_ROUTE)} {
 # On a routed database the router keeps the existing wires through its first
 # passes and routes only the nets without one. It can still stop with DRT-1231
 # on a pin of a net that kept its wire, next to a new cell: that net loses
-# its wire too, and the router runs again.
+# its wire too, and the router runs again. With ROUTE_STEPS set, the passes
+# are stepped instead (route_steps.tcl).
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 }
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
+  if {[env_var_exists_and_non_empty ROUTE_STEPS]} {
+    set failed [catch {
+      detailed_route -single_step_dr {*}$route_args
+      source $::env(ROUTE_STEPS_TCL)
+    } message]
+  } else {
+    set failed [catch {detailed_route {*}$route_args} message]
+  }
   set text [utl::teeStringEnd]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
   if {!$failed} break

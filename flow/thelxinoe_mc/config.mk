@@ -177,6 +177,10 @@ export ADDITIONAL_GDS = $(TOP_CH_GDS)
 
 # ECO
 export HOLD_DELAY_CELL = HB1xp67_ASAP7_75t_L
+# Stepped route after the ECO's edits, at most this many steps after the
+# incremental one. Empty runs the router's own schedule.
+export ROUTE_STEPS_TCL = $(TOP_ROOT)/flow/common/route_steps.tcl
+export ROUTE_STEPS ?= 24
 # Shift hold was -176 ps at SS in route run 4's sign-off, so shift endpoints
 # take the longest of the hold cells, at most six a pin
 export SHIFT_HOLD_CELL = HB4xp67_ASAP7_75t_R
