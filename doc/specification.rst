@@ -158,6 +158,33 @@ Each channel has 64 write-buffer slots.
 ``RELEASE_RESERVE`` (8) of them are kept for releases.
 This covers the ``QUEUE_DEPTH`` + 2 releases that can hold slots at once, so a release never waits for a slot.
 
+A line holds its slot from its transfer at the port until both beats of its fetch have left the top.
+The fetch runs nine cycles ahead of the data phase, so the slot of a ``WR`` is freed ``WLAT`` - 3 cycles after the command.
+Three limits bound the lines that one channel holds at once.
+
+.. list-table:: Lines held in the write buffer of one channel
+   :header-rows: 1
+
+   * - Holder
+     - Lines
+     - Limit
+   * - requests accepted and not yet picked by the handler
+     - 15
+     - one credit each, ``QUEUE_DEPTH`` in each of classes 1, 2 and 3
+   * - writes in a return slot for a probe, a park or a replay
+     - 16
+     - ``RETURN_LINES``
+   * - issued ``WR`` commands whose fetch has not finished
+     - 14
+     - 7 per subchannel, since ``WLAT`` is at most 31 and a subchannel starts a burst at most every 4 cycles
+   * - total
+     - 45
+     -
+
+At most 45 slots are therefore in use, and because the lowest free slot is handed out first, slots 45 to 63 are never used.
+The reserve of ``RELEASE_RESERVE`` slots is then never reached either.
+The backpressure run fills every channel to 43 slots, and the testbench fails a run in which a channel has more than 45 in use.
+
 A write entry also waits for its data.
 The done report of a slot leaves the top in the cycle after its second beat is written.
 The entry takes the data as present from the cycle in which the report leaves the boundary register of the partition, which is a cycle before the flag of the slot is set.

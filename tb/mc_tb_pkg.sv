@@ -252,16 +252,27 @@ package mc_tb_pkg;
   longint    broadcasts_seen [CHANNELS] = '{default: 0};
   longint    class_accepted [CHANNELS][4] = '{default: '{default: 0}};
 
-  // Lines accepted with data and not yet seen in a DRAM write burst. A line's write-buffer
-  // slot is freed before its burst reaches DFI, so the count bounds the slots in use.
+  // Lines accepted with data and not yet seen in a DRAM write burst
   typedef struct packed {
     bit [28:0]  addr;
     bit [511:0] data;
   } held_line_t;
 
-  localparam int WBUF_HELD_LIMIT = 47;
   held_line_t lines_held [CHANNELS][$];
-  int        lines_held_most [CHANNELS] = '{default: 0};
+
+  // WRITE-BUFFER SLOTS
+  // A slot is taken a fixed time after its request transfers and freed a fixed time before the
+  // last beat of its burst reaches DFI, so the count is exact but settles SLOT_LAG cycles late.
+  // The limit is 3 x QUEUE_DEPTH credits, 16 return slots and park places, and 14 WRs
+  // waiting for their fetch at WLAT 30.
+  localparam int WBUF_SLOT_LIMIT = 45;
+  localparam int SLOT_TAKEN_AFTER = 1;      // cycles from the port transfer
+  localparam int SLOT_FREED_BEFORE = 6;     // cycles ahead of the last write beat at DFI
+  localparam int SLOT_LAG = 8;
+  int        slot_steps [CHANNELS][longint];
+  longint    slots_counted [CHANNELS] = '{default: 0};
+  int        slots_in_use [CHANNELS] = '{default: 0};
+  int        slots_most [CHANNELS] = '{default: 0};
 
   // tags: one counter per channel and source
   bit [7:0]  next_tag[bit [15:0]];
@@ -339,14 +350,9 @@ package mc_tb_pkg;
     bench_ops::replay_parked(channel, line);
   endfunction
 
-  // The lowest free slot is handed out next, so slot 47 is taken only with 48 lines held.
   function automatic void hold_line(int channel, bit [28:0] addr, bit [511:0] data);
     lines_held[channel].push_back('{addr: addr, data: data});
-    if (lines_held[channel].size() > lines_held_most[channel])
-      lines_held_most[channel] = lines_held[channel].size();
-    if (lines_held[channel].size() > WBUF_HELD_LIMIT)
-      fail($sformatf("ch%0d holds %0d lines in the write buffer, so a slot above %0d is in use",
-                     channel, lines_held[channel].size(), WBUF_HELD_LIMIT - 1));
+    slot_steps[channel][cycle + SLOT_TAKEN_AFTER]++;
   endfunction
 
   // An ownership write-back carries no accepted line and matches nothing.
@@ -354,7 +360,39 @@ package mc_tb_pkg;
     foreach (lines_held[channel][i])
       if (lines_held[channel][i].addr == addr && lines_held[channel][i].data == data) begin
         lines_held[channel].delete(i);
+        if (cycle - SLOT_FREED_BEFORE <= slots_counted[channel])
+          fail($sformatf("bench: ch%0d slot of addr=0x%07h freed at cycle %0d, already counted to %0d",
+                         channel, addr, cycle - SLOT_FREED_BEFORE, slots_counted[channel]));
+        slot_steps[channel][cycle - SLOT_FREED_BEFORE]--;
         return;
+      end
+  endfunction
+
+  function automatic void slots_reset(int channel);
+    lines_held[channel].delete();
+    slot_steps[channel].delete();
+    slots_in_use[channel] = 0;
+    slots_counted[channel] = cycle;
+  endfunction
+
+  // The lowest free slot is handed out first, so slots from the limit upward stay unused.
+  // One error is given each time the count rises above the limit.
+  function automatic void slots_tick();
+    for (int c = 0; c < CHANNELS; c++)
+      while (slots_counted[c] < cycle - SLOT_LAG) begin
+        int previous = slots_in_use[c];
+        slots_counted[c]++;
+        if (!slot_steps[c].exists(slots_counted[c]))
+          continue;
+        slots_in_use[c] += slot_steps[c][slots_counted[c]];
+        slot_steps[c].delete(slots_counted[c]);
+        if (slots_in_use[c] > slots_most[c])
+          slots_most[c] = slots_in_use[c];
+        if (slots_in_use[c] > WBUF_SLOT_LIMIT && previous <= WBUF_SLOT_LIMIT)
+          fail($sformatf("ch%0d has %0d write-buffer slots in use at cycle %0d, more than the %0d that credits, return slots and WR latency allow",
+                         c, slots_in_use[c], slots_counted[c], WBUF_SLOT_LIMIT));
+        if (slots_in_use[c] < 0)
+          fail($sformatf("bench: ch%0d counts %0d write-buffer slots in use at cycle %0d", c, slots_in_use[c], slots_counted[c]));
       end
   endfunction
 

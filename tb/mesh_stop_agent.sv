@@ -60,7 +60,7 @@ module mesh_stop_agent
     beats.delete();
     pending_beats[CHANNEL] = 0;
     first_held = 0;
-    lines_held[CHANNEL].delete();
+    slots_reset(CHANNEL);
   endfunction
 
   function automatic void pick_request(bit [3:0] ready_now);

@@ -366,8 +366,10 @@ module tb_thelxinoe_mc;
   always @(posedge mc_clk)
     cycle <= cycle + 1;
 
-  always @(negedge mc_clk)
+  always @(negedge mc_clk) begin
     agent_tick();
+    slots_tick();
+  end
 
   // REGISTER MAP
   localparam bit [11:0] TOP_ID       = 12'h000;
@@ -582,10 +584,10 @@ module tb_thelxinoe_mc;
   task automatic finish_test();
     $display("SUMMARY test=%s cycles=%0d", test_name, cycle);
     for (int c = 0; c < CHANNELS; c++)
-      $display("  ch%0d requests=%0d lines read=%0d written=%0d snoops=%0d (broadcast %0d) RDO=%0d REL=%0d DRAM rd=%0d wr=%0d ref=%0d sr=%0d ctrlupd=%0d phyupd=%0d",
+      $display("  ch%0d requests=%0d lines read=%0d written=%0d snoops=%0d (broadcast %0d) RDO=%0d REL=%0d DRAM rd=%0d wr=%0d ref=%0d sr=%0d ctrlupd=%0d phyupd=%0d slots most=%0d",
                c, requests_accepted[c], lines_read[c], lines_written[c], snoops_seen[c], broadcasts_seen[c],
                rdo_sent[c], releases_sent[c], dram_read_count[c], dram_write_count[c], dram_refresh_count[c],
-               dram_sr_entries[c], dram_ctrlupd_count[c], dram_phyupd_count[c]);
+               dram_sr_entries[c], dram_ctrlupd_count[c], dram_phyupd_count[c], slots_most[c]);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -2071,8 +2073,100 @@ module tb_thelxinoe_mc;
     finish_test();
   endtask
 
+  // WRITE-BUFFER FILL
+  // Sixteen writes park on planted ownership bits that no agent holds, every queue then fills with
+  // writes and releases, and ten writes issue at the longest write latency, so 43 slots are in use
+  // at once. Each group of lines has a bank of its own, and its rows are opened before the fill.
+  localparam int FILL_WLAT = 30;
+  localparam int FILL_PARK_TIMEOUT = 600;
+  localparam int FILL_LINES = 10;
+  localparam int FILL_PARKS = 16;
+
+  function automatic bit [28:0] fill_line(int row, int group, int k);
+    return {16'(row), 2'(group), 7'(16 + 32 * group + k), 3'(k / 2), 1'(k)};
+  endfunction
+
+  task automatic fill_write_buffer(int c);
+    bit [28:0] ready_lines[FILL_LINES];
+    bit [28:0] waiting_lines[FILL_LINES];
+    bit [28:0] released_lines[FILL_LINES];
+    bit [28:0] parked_lines[FILL_PARKS];
+    request_t first_waiting;
+    longint broadcasts_before;
+
+    for (int k = 0; k < FILL_LINES; k++) begin
+      ready_lines[k] = fill_line(31000, 0, k);
+      waiting_lines[k] = fill_line(31001, 1, k);
+      released_lines[k] = fill_line(31002, 2, k);
+    end
+    for (int k = 0; k < FILL_PARKS; k++)
+      parked_lines[k] = fill_line(30000 + k, 3, k);
+
+    // owned lines for the releases
+    foreach (released_lines[k])
+      void'(send_rdo(c, released_lines[k], 10));
+    foreach (released_lines[k])
+      wait_owned(c, released_lines[k], 3000);
+
+    // Each set also holds a released line, so the unowned installs come last. An install may be
+    // dropped, so the lines are read twice.
+    repeat (2) begin
+      foreach (ready_lines[k])
+        send(c, OP_RD, ready_lines[k], 1);
+      foreach (waiting_lines[k])
+        send(c, OP_RD, waiting_lines[k], 2);
+      wait_empty(c, 3000);
+    end
+
+    // parked writes
+    broadcasts_before = broadcasts_seen[c];
+    foreach (parked_lines[k]) begin
+      bit [511:0] data = random_line();
+      plant(c, parked_lines[k], data, owner_copies(burst_from_line(data, 0), 8), STATUS_CLEAN, 1);
+      send(c, OP_WR, parked_lines[k], 5);
+    end
+    for (int wait_cycles = 0; broadcasts_seen[c] - broadcasts_before < FILL_PARKS; wait_cycles++) begin
+      if (wait_cycles == 1000) begin
+        fail($sformatf("ch%0d %0d of %0d writes to lines with a planted owner parked in 1000 cycles",
+                       c, broadcasts_seen[c] - broadcasts_before, FILL_PARKS));
+        break;
+      end
+      cycles(1);
+    end
+
+    // The first waiting write's beats come 200 cycles late, so the nine behind it wait too.
+    for (int k = 0; k < FILL_LINES / 2; k++)
+      agent_release(c, released_lines[k]);
+    foreach (ready_lines[k])
+      send(c, k % 2 ? OP_WR : OP_IOWR, ready_lines[k], k % 2 ? 6'd3 : 6'd40);
+    foreach (waiting_lines[k]) begin
+      request_t write = make_request(c, k % 2 ? OP_WR : OP_IOWR, waiting_lines[k], k % 2 ? 6'd4 : 6'd41);
+      if (k == 0) begin
+        write.beat_delay = 200;
+        first_waiting = write;
+      end
+      req_queue[c].push_back(write);
+    end
+    wait_accepted(c, first_waiting, 500);
+    for (int k = FILL_LINES / 2; k < FILL_LINES; k++)
+      agent_release(c, released_lines[k]);
+
+    // read back once the parks have timed out
+    wait_empty(c, 3000);
+    foreach (ready_lines[k])
+      send(c, OP_RD, ready_lines[k], 1);
+    foreach (waiting_lines[k])
+      send(c, OP_RD, waiting_lines[k], 2);
+    foreach (parked_lines[k])
+      send(c, OP_RD, parked_lines[k], 2);
+    foreach (released_lines[k])
+      send(c, OP_RD, released_lines[k], 3);
+    wait_empty(c, 3000);
+  endtask
+
   // BACKPRESSURE
-  // The run opens with the lagging write data of every port, at full readiness.
+  // The run opens with the lagging write data of every port, at full readiness, and ends
+  // with the write-buffer fill after a reset.
   task automatic test_backpressure();
     mix_t mix = '{rd_owner: 5, shared: 4, wr: 30, iord: 5, iowr: 5};
     int ready_percent[CHANNELS] = '{20, 50, 80, 95};
@@ -2096,6 +2190,31 @@ module tb_thelxinoe_mc;
     cycles(9000);
     stop_traffic();
     drain(12000, "backpressure");
+
+    // Write latency is set before initialization, so the fill needs a reset. tWTR and tWR count
+    // from the WR command, so they grow with the write latency to keep a read behind the data
+    // of an earlier write. The short park time-out keeps the run short.
+    case_name("write_buffer_fill");
+    for (int c = 0; c < CHANNELS; c++) begin
+      class_skip[c] = 0;
+      set_port_pressure(c, 0, 0, 0, 0, 100, 100);
+      set_hold(c, 0, 0);
+    end
+    mc_reset(16);
+    for (int c = 0; c < CHANNELS; c++) begin
+      reg_write(part(c, TIMING1), {TIMING1_RESET[31:8], 8'(T_WR + FILL_WLAT - TIMING2_RESET[28:24])});
+      reg_write(part(c, TIMING2), {3'b0, 5'(FILL_WLAT), 3'b0, 5'(FILL_WLAT + 1), 8'(T_RTW),
+                                   8'(T_WTR + FILL_WLAT - TIMING2_RESET[28:24])});
+      reg_write(part(c, PARK_TIMEOUT), FILL_PARK_TIMEOUT);
+    end
+    init_channels(4'hF);
+    fork
+      fill_write_buffer(0);
+      fill_write_buffer(1);
+      fill_write_buffer(2);
+      fill_write_buffer(3);
+    join
+    drain(3000, "write-buffer fill");
     finish_test();
   endtask
 
