@@ -38,7 +38,8 @@ CH_CTS_INPUTS = $(CH_PLACE_INPUTS) \
 CH_GRT_INPUTS = $(CH_CTS_INPUTS) $(CH_HERE)/flow/mc_channel/grt.tcl \
   $(CH_HERE)/flow/mc_channel/grt_repair.tcl
 CH_ROUTE_INPUTS = $(CH_GRT_INPUTS) $(CH_HERE)/flow/common/decap.tcl \
-  $(CH_HERE)/flow/mc_channel/route_start.tcl $(CH_HERE)/flow/mc_channel/route_resume.tcl
+  $(CH_HERE)/flow/mc_channel/route_start.tcl $(CH_HERE)/flow/mc_channel/route_resume.tcl \
+  $(CH_HERE)/flow/common/route_steps.tcl
 CH_FINAL_INPUTS = $(CH_ROUTE_INPUTS) $(CH_HERE)/flow/mc_channel/final.tcl \
   $(CH_HERE)/flow/common/unique_names.tcl
 
@@ -121,7 +122,7 @@ ch-clean:
 CH_ECO_VARIANT ?= eco
 CH_ECO_RESULTS = $(CH_WORK)/results/asap7/mc_channel/$(CH_ECO_VARIANT)
 CH_ECO_LOGS = $(CH_WORK)/logs/asap7/mc_channel/$(CH_ECO_VARIANT)
-CH_ECO_INPUTS = $(CH_FINAL_INPUTS) $(CH_HERE)/flow/mc_channel/eco.tcl $(CH_HERE)/flow/common/route_steps.tcl
+CH_ECO_INPUTS = $(CH_FINAL_INPUTS) $(CH_HERE)/flow/mc_channel/eco.tcl
 CH_ECO_MAKE = $(CH_MAKE) FLOW_VARIANT=$(CH_ECO_VARIANT) CH_ECO_SOURCE=$(CH_RESULTS)
 
 .PHONY: ch-eco

@@ -34,3 +34,10 @@ Both end routed with no violation.
 The stepped route is the default of both ECO stages (``ROUTE_STEPS = 24``), and an empty ``ROUTE_STEPS`` gives the router's own schedule back.
 It has not yet run on either level's database, since neither has a routed final database of the present RTL.
 The stepped route writes no pass databases, so a stepped ECO stopped part way starts again from its checkpoint ``6_0_eco_grt.odb``.
+
+Resumed route
+-------------
+
+A resume from the router's database after pass 0 of the same ``gcd`` (``-no_pin_access``, as ``route_resume.tcl`` runs it) left 49, 49, 49 and 0 violations on the router's schedule, the same pattern as route run 14's resume from pass 16 (450 after each of its first three passes).
+Stepped, it left 49 after the incremental step and 0 after the first search and repair step.
+The resume of the partition's route is stepped too when ``ROUTE_STEPS`` is set, which it is by default.

@@ -154,6 +154,10 @@ export HOLD_DELAY_SETUP_PS = 40
 export PRE_DETAIL_ROUTE_TCL = $(CH_ROOT)/flow/mc_channel/route_start.tcl
 export CH_DECAP_TCL = $(CH_ROOT)/flow/common/decap.tcl
 export DECAP_TARGET_PF = 10
+# Stepped route of the ECO and of a resumed route, at most this many steps
+# after the incremental one. Empty runs the router's own schedule.
+export ROUTE_STEPS_TCL = $(CH_ROOT)/flow/common/route_steps.tcl
+export ROUTE_STEPS ?= 24
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(CH_ROOT)/flow/common/unique_names.tcl
@@ -162,7 +166,3 @@ export POST_FINAL_REPORT_TCL = $(CH_ROOT)/flow/mc_channel/final.tcl
 # Last pass of the ECO's detailed router, counted from 0 (a value of 1 runs
 # two passes). Empty leaves the router at its own limit.
 export ECO_ROUTE_END_ITERATION ?=
-# Stepped route of the ECO and of a resumed route, at most this many steps
-# after the incremental one. Empty runs the router's own schedule.
-export ROUTE_STEPS_TCL = $(CH_ROOT)/flow/common/route_steps.tcl
-export ROUTE_STEPS ?= 24
