@@ -100,7 +100,7 @@ TOP_CTS_INPUTS = $(TOP_PLACE_INPUTS) $(TOP_VIEW_FILES) \
   $(TOP_HERE)/flow/thelxinoe_mc/cts.tcl $(TOP_HERE)/flow/thelxinoe_mc/sram_clock.tcl \
   $(TOP_HERE)/flow/thelxinoe_mc/arrivals.tcl $(TOP_HERE)/flow/scripts/scan_restitch.tcl \
   $(TOP_HERE)/flow/common/check_chains.tcl $(TOP_HERE)/flow/common/hold_classes.tcl \
-  $(TOP_HERE)/flow/common/report_corners.tcl
+  $(TOP_HERE)/flow/common/report_corners.tcl $(TOP_HERE)/flow/common/hold_cells_at_loads.tcl
 TOP_GRT_INPUTS = $(TOP_CTS_INPUTS) $(TOP_HERE)/flow/thelxinoe_mc/grt.tcl \
   $(TOP_HERE)/flow/thelxinoe_mc/grt_repair.tcl
 TOP_ROUTE_INPUTS = $(TOP_GRT_INPUTS) $(TOP_HERE)/flow/thelxinoe_mc/route_start.tcl \

@@ -121,6 +121,9 @@ export TOP_SCAN_RESTITCH = $(TOP_ROOT)/flow/scripts/scan_restitch.tcl
 export TREE_HOLD_CORNER = fast
 export TOP_CHECK_CHAINS = $(TOP_ROOT)/flow/common/check_chains.tcl
 export TOP_HOLD_CLASSES = $(TOP_ROOT)/flow/common/hold_classes.tcl
+# Delay cells further than this from their loads' centroid are moved there
+export TOP_HOLD_CELLS_AT_LOADS = $(TOP_ROOT)/flow/common/hold_cells_at_loads.tcl
+export HOLD_CELL_REACH_UM = 20
 export TOP_REPORT_CORNERS = $(TOP_ROOT)/flow/common/report_corners.tcl
 # Mean register arrival of the partition's own tree at SS, midway between
 # early and late (271 to 328 ps late in its CTS database), which the top

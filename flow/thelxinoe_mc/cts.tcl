@@ -464,6 +464,7 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
   utl::warn FLW 1036 "Hold repair stopped: $message"
 }
 $hmux setDoNotTouch 0
+source $::env(TOP_HOLD_CELLS_AT_LOADS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
