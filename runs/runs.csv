@@ -82,4 +82,5 @@ mc_channel_route_14,mc_channel,6_report,-0.0449,-1.0075,-0.0073,,10,14926,,6d5bc
 mc_channel_route_14,mc_channel,6_0_eco,0.0050,,0.0000,,8433,,,6d5bc03,trial ECO: repair cleared setup hold slew and clock pins on estimates (388 cells); its detailed route left 8433 violations after pass 0 (31.5 min 35.2 GB on 6 threads) and was stopped
 thelxinoe_mc_grt_10,thelxinoe_mc,5_1_grt,-0.0442,-0.1193,0.0007,0,,,,6d5bc03,partition views of route run 14 trial final database with extraction; 7762 tree hold cells; repair ended at +5.8 ps but the corner report reads -44.2 ps from ms2_wdat_data through an HB4xp67 driving 22.7 fF; 296 slew pins at SS (233 hold cells)
 mc_channel_route_15,mc_channel,5_2_route,-0.0626,,-0.0236,0,8402,,,6d5bc03,clock gate split (40 um squares; 73 gates into 163 more); densest 10 um square of gates and tree buffers 62 (run 14: 103); router passes 0 to 2: 47020 9676 8402 (run 14: 44408 9197 7736); stopped after pass 2
-thelxinoe_mc_grt_11,thelxinoe_mc,5_1_grt,0.0051,0.0,0.0022,0,,,,18b089f,delay cells moved to their loads' pin centroid in the tree stage (181 moved at 20 um); partition views as run 10; 23 slew pins at SS (16 delay cells 6 SRAM clock pins) against 296; trial with a second move after global-route hold repair gave -70.3 ps and was taken out
+thelxinoe_mc_grt_11,thelxinoe_mc,5_1_grt,0.0051,0.0,0.0022,0,,,,aba05e1,delay cells moved to their loads' pin centroid in the tree stage (181 moved at 20 um); partition views as run 10; 23 slew pins at SS (16 delay cells 6 SRAM clock pins) against 296; trial with a second move after global-route hold repair gave -70.3 ps and was taken out
+mc_channel_route_16,mc_channel,5_2_route,,,,0,5,,,6d5bc03,route run 15's tree and global routes (clock gate split 40 um) routed in one process on 14 threads; passes 0 to 20: 47020 9676 8402 1247 488 352 163 138 105 74 23 13 11 8 8 8 5 5 5 5 5; last violations on gated-tree root nets at x 110 and x 22 to 28 um; still running when recorded

@@ -1,0 +1,99 @@
+mc_channel routing, run 16
+==========================
+
+Run 16 routes route run 15's tree and global routes to the router's own limit in one process, to see the late passes where route run 14 stalled.
+Route run 15 copies the widely spread clock gates (``GATE_SPLIT_SPAN_UM = 40``, ``GATE_SPLIT_MIN_REGISTERS = 64``), so that the line buffer's densest 10 um square of gates and tree buffers holds 62 cells instead of 103.
+It ran in route run 15's own build folder on 6d5bc03's flow with that setting, the router on 14 threads, from 06:34.
+Its first three passes repeat route run 15's counts exactly.
+
+Passes
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Route run 14
+     - Route run 16
+     - Minutes (run 16)
+   * - 0
+     - 44,408
+     - 47,020
+     - 24.2
+   * - 1
+     - 9,197
+     - 9,676
+     - 35.4
+   * - 2
+     - 7,736
+     - 8,402
+     - 31.7
+   * - 3
+     - 1,728
+     - 1,247
+     - 23.2
+   * - 4
+     - 948
+     - 488
+     - 11.9
+   * - 5
+     - 743
+     - 352
+     - 6.0
+   * - 6
+     - 518
+     - 163
+     - 5.9
+   * - 8
+     - 356
+     - 105
+     - 6.3
+   * - 10
+     - 189
+     - 23
+     - 7.9
+   * - 12
+     - 29
+     - 11
+     - 3.5
+   * - 13
+     - 20
+     - 8
+     - 2.8
+   * - 16
+     - 10
+     - 5
+     - 18.6
+   * - 17 to 20
+     - not reached
+     - 5
+     - 1.6 to 10.1
+
+From pass 3 on, the split leaves far fewer violations than route run 14, and the passes are two to three times shorter.
+From the end of pass 0 to the end of pass 16, route run 16 took 2 hours 54 minutes and route run 14 4 hours 22 minutes (times of their pass databases).
+
+Where the last violations lie
+-----------------------------
+
+The router's report after pass 15 lists eight, all on M2 and M3, five of them shorts or spacing against a gated tree's root net:
+
+.. code-block:: none
+
+   Short          _083602_ / clknet_0__084681_       (110.41, 101.36) M2
+   Short          _084119_ / clknet_0__084684_       (110.12,  98.66) M2
+   Short          net13295 / clknet_0__084677_       (109.72, 102.24) M2
+   Short          _042187_ / clknet_0__084752_       ( 23.86,  95.72) M2
+   Short          _010219_ / _014639_                ( 24.37,  77.06) M2
+   Metal Spacing  net13799 / clknet_0__084661__split2 ( 23.83,  79.00) M2
+   Metal Spacing  net14365 / clknet_0__084664__split2 ( 27.45, 151.09) M2
+   Metal Spacing  _072985_ / VSS                      ( 22.49, 153.34) M3
+
+Three lie at x 110 um, where route run 14 also left three shorts on the same root nets.
+That spot was not touched by the split, since none of its gates was copied, and the 15 um square round it holds 36 ``BUFx12f`` tree buffers and 7 gates among 459 XOR and XNOR cells, counted on the global-route database.
+The others are at the line buffer's gates at x 22 to 28 um, now spread along the strip rather than in one square.
+
+Not done
+--------
+
+The router was still running at the time of this record (pass 21, five violations since pass 16), so there is no routed database, final stage or sign-off from this run yet.
+Since every tree buffer is an SLVT ``BUFx12f`` (``CTS_BUF_LIST``), the root buffers of small gated trees are as wide as the trunk's, and the next cure to try is a smaller buffer for those roots or spreading the gates at x 110 um.
