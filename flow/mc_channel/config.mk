@@ -114,11 +114,12 @@ export PIN_FLOP_MIN = 256
 # which reads the SDC again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CH_ROOT)/flow/mc_channel/cts.tcl
-# Copies of wide-spread clock gates, one a square (off at 0). Route run 15
-# tried 40 um with 64 registers at least: its first three router passes
-# left 5 to 9% more violations than route run 14's.
+# Copies of wide-spread clock gates, one a square (off at 0). With 40 um
+# squares the router's first three passes left 5 to 9% more violations than
+# without, but its later passes far fewer, 5 after pass 16 against 10 (route
+# runs 16 and 14).
 export PRE_CTS_TCL = $(CH_ROOT)/flow/common/gate_split.tcl
-export GATE_SPLIT_SPAN_UM = 0
+export GATE_SPLIT_SPAN_UM = 40
 export GATE_SPLIT_MIN_REGISTERS = 64
 export CH_CHECK_CHAINS = $(CH_ROOT)/flow/common/check_chains.tcl
 export CH_REPORT_CORNERS = $(CH_ROOT)/flow/common/report_corners.tcl
