@@ -14,46 +14,31 @@ The pictures are the top after detailed routing in run thelxinoe_mc_route_4 and 
 
 The figures below come from main at the commit that last changed this section, and each names its run.
 
-**Not signed off.** Both levels have been detail-routed to a final database and GDS before (the partition in route run 8, the top in route run 4), and each has a whole recorded `signoff run` in both modes from earlier runs (the partition on route run 7, the top on route run 3). Neither gives SIGNOFF PASS. The present RTL has a partition routed to 10 router violations (route run 14), whose trial final database has most of a sign-off run, and no routed top.
+**Not signed off.** Neither level gives SIGNOFF PASS. Both have been routed to GDS on earlier RTL (the partition in route run 8, the top in route run 4), and each has a whole recorded `signoff run` from then. On the present RTL no partition is routed without router violations, so neither level has a final database to sign off, and release 1.0 has not been made.
 
-The RTL changed after route run 8, each change with its report as reason:
+The RTL changed after route run 8 for four reasons, each with its report: `line_read` and `issue_entry` copied per slice (route run 8's routed setup), the ownership-cache rate fix with `QUEUE_DEPTH` 5 (the workload run read 5.45 cycles per line), the LRU order against a racing install (bench run `lru`), and the refresh interval of `T_REFI` cycles (the refresh run).
 
-- the partition's `line_read` and `issue_entry` are copied per slice and per multiplexer group (d61b6a3, cc7c799), since route run 8's routed timing missed setup from them
-- the ownership cache gained a set buffer and optional read installs, a fresh unowned write sends no clear, a write's data counts as present a cycle earlier, and `QUEUE_DEPTH` is 5 (merged in e22c1e8), since the workload run of the plan's streams read 5.45 cycles per line against 2.0
-- a lookup hit in the ownership cache makes its way the most recently used at once (4190856), since the bench run `lru` failed with 16 errors: an install racing a hit replaced the line just used
-- the refresh interval reloads with `T_REFI - 1` (fdfd850), since its count from `T_REFI` down to 0 took `T_REFI + 1` cycles (3,511 at reset, over the 3.9 us average)
+Partition routing:
 
-The partition was rebuilt on the RTL before the refresh fix in route run 9, with new layer adjustments, the DFI read-data pins placed along the capture registers and the router left to its own iteration limit. Global routing ended without overflow, with 1,343 hold cells after the tree against 10,694 in route run 8. Its detailed router, on 12 threads, left 51,837, 12,849 and 11,712 violations after its first three passes (route run 8: 43,315 and 8,336 after two) and was stopped in its fourth. The first pass's breakdown by rule and layer shows that the adjustments of 0 on M4 and M5 moved the violations up onto M4, M5, V3 and V4 rather than removing them.
+- Route runs 9 to 13 tried layer adjustments, pin placement, cell padding and an uncapped router. Their first passes left 44,000 to 52,000 violations, and none was routed to the end.
+- Route run 14 (4ccea82) reached 10 violations after 16 passes, on the root nets of the line buffer's gated trees, where 28 gates and 75 tree buffers sat in one 10 um square. A resume from its pass database reworked every tile (450 violations after each of three passes) and came back only to 69. Taken as routed in a trial (6d5bc03), its final database passed 17 sign-off checks and failed lvs (5 shorts), routing, slack (setup -44.9 ps at SS, hold -21.7 ps at FF) and electrical (194 slew pins). The ECO's repair cleared those on estimates, but its route on the router's own schedule left 8,433 violations after one pass.
+- Route run 15 copies each wide-spread clock gate for every 40 um square of its registers (`flow/common/gate_split.tcl`), which takes the densest square from 103 cells to 62. Route run 16 routed that in one process: 47,020, 9,676 and 8,402 violations after the first three passes, then 1,247, 488, 352 and on to 5 after pass 16 (route run 14: 10) and 4 from pass 27 to pass 41, where it was still running when this was written, with passes two to three times shorter than route run 14's from pass 3 on. The last violations lie on gated-tree roots at x 110 um, which the split does not touch, and at x 22 to 28 um. Main now builds with the split (6c157f0).
+- The ECO stages of both levels and the partition's resumed route now step the router (`flow/common/route_steps.tcl`): one incremental step with marker cost, then search and repair with rising costs. On a small design this ended clean in 2 steps where the router's schedule took 4 and 5 passes (runs/route_steps_gcd.rst). It has not run on either level's database yet.
 
-Route run 10 takes route run 9's tree with 0.15 back on M4 and M5 and a last setup repair after the closing full global route (0814e33). Its global routing ended without overflow and with setup at +5.2 ps at SS. The router works each pass in four batches of tiles spread over the whole die, and route run 10's first pass counted 11,460 violations after the first batch and 21,221 after the second, against route run 9's 14,529 and 23,208. Route run 8's violations, binned against cell density (`scripts/drc_density.py`), stay at 26 to 40 per 100 um2 up to 85% of cell area and rise steeply only above it, and 6,660 of its 8,336 lie between wires of two nets.
+Top:
 
-Route runs 11 and 12 padded every cell by one site on each side (fa21b1c, 4951505). The padding spread the placement, added 4.5% of wire and 4.8% of vias, and left overflow on clock nets in the line-buffer strip. Run 11 needed about 107 rounds of global routing to clear it, and run 12, with the strip held lower, ended with overflow. Main keeps route run 10's placement.
-
-The top was built on route run 9's partition views in run thelxinoe_mc_grt_7 (die 633.798 x 288.090 um, 182,591 um2) and taken through global routing in run thelxinoe_mc_grt_8 with its own repair hook (7698f1d). That route has no overflow, setup +4.8 ps and hold +6.3 ps at SS, and setup +233.5 ps at FF with one hold miss of -20.1 ps at FF. The RSZ-3009 stop of hold repair came from design repair's edits on the DFI port nets, which are now kept from repair. The tree stage adds 21,378 hold cells, about 14,500 of them on scan-in pins, since the top's chains are not yet stitched again by clock leaf.
-
-All build databases before route run 13 were lost with the build machine, so every later figure comes from a rebuild of main.
-
-Route run 13 rebuilt the partition from an empty build folder on the RTL with the refresh fix (fdfd850) and route run 10's settings, through global routing in 79 minutes on 7 threads. Global routing ended without overflow, with setup -9.5 ps at SS on a clock gate's enable from `req_valid` and hold -16.0 ps at FF on 40 read-path endpoints. The router's first pass, on 9 threads, ended at 44,285 violations in 63 minutes (route run 9: 51,837), a quarter of them end-of-line keep-out on M2, and its second pass ended at 9,266 in 96 minutes (route run 9: 12,849). The third pass was running when these figures were taken, and no routed database has been saved.
-
-Route run 14 rebuilt the partition from an empty build folder on 4ccea82, with the same RTL and settings, through global routing in 33 minutes on 12 threads. It reproduced route run 13's tree and global routes exactly. Its route stage writes the router's database after each pass and goes on from the newest one when started again (0acdf21, 4488daf). On 14 threads the router's passes ended at 44,408, 9,197, 7,736, 1,728, 948, 743, 518, 427, 356, 351, 189, 120, 29, 20, 12, 10 and 10 violations, at 9 to 25 minutes a pass. After pass 5, 560 of its 743 violations lay between x 20 and 40 um, where the line buffer's clock gates and their tree buffers crowd one spot (81 BUFx12f and 28 clock gates in 100 um2 at 85% of its area). Each of those gates drives 128 flops spread over the strip, and the gates sit at nearly the same centroid.
-
-Route run 14's router went on from its database after pass 16 (b177d67). The resumed router works every tile again in its first pass, which left 450 violations, and came back down to 69 after six more passes, the last of them 47 minutes long, so it was stopped. The database after pass 16 was then taken as routed for a trial (`ROUTE_AS_IS`, 6d5bc03) and taken through the final stage and most of sign-off. On it, sign-off passes placement, structure, grid, design, equiv, crossings, parasitics, corners, power, ir, coverage, bench, exceptions, constrained, clocks, sdc and gatesim. It fails lvs (5 shorts, four of them on gated-tree root nets), routing (the same 7 violations), slack (setup -44.9 ps and output setup -35.4 ps at SS, hold -21.7 ps at FF on 166 endpoints) and electrical (194 slew pins at SS). It was stopped before drc, rtl, mutants, levels and goals. The ECO stage on that database cleared slack, slew and clock pins on placement estimates with 388 cells, but its detailed route worked the whole partition again and left 8,433 violations after its first pass, so it was stopped too.
-
-The top was taken to global routing on the views of route run 14's pass database 16 (run thelxinoe_mc_grt_9: no overflow, setup +5.8 ps at SS, hold +2.6 ps at FF) and again on the trial's final views with their extraction (run thelxinoe_mc_grt_10). Run 10 also has no overflow, but reads -44.2 ps at SS on 5 write-data inputs and 296 slew pins at SS, 233 of them hold cells that drive the long wires to the write buffers' holding registers (worst 853 ps).
-
-Run mc_channel_route_15 tries the cure for the crowded clock gates: every gate of 64 or more registers spread beyond 40 um gets a copy in each 40 um square that holds 16 of them (`flow/common/gate_split.tcl`, ahead of the tree). Tried on route run 14's placement in its own build folder (6d5bc03), it copied 73 of the 132 gates into 163 more, and the densest 10 um square of gates and tree buffers fell from 103 cells to 62. Global routing ended without overflow, with 983,529 vias (route run 14: 985,323), setup -62.6 ps at SS on one output (`ret_source[3]`) and hold -23.6 ps at FF on 162 endpoints. Its router's first three passes left 47,020, 9,676 and 8,402 violations, 5 to 9% more than route run 14's, and it was stopped there, before the late passes where route run 14 stalled. Main keeps the hook with its span at 0.
-
-The top's tree stage now stitches its scan chains again in tree order (7754cbf). In run thelxinoe_mc_cts_3, on route run 13's tree database, the tree stage holds 8,271 hold cells, 96 of them on scan links, against 21,378 before, with setup -35.0 ps at SS and hold +2.4 ps at FF after the tree. Run thelxinoe_mc_cts_4 built the top to its tree again on route run 14's global-route views: setup -13.3 ps at SS on the same path from `ms2_rdat_ready`, whose hold cell sits on the port's net ahead of every load, hold +4.6 ps at FF, and 8,202 hold cells. The resizer's closing count (711 in run 3, 128 in run 4) is only its last batch, so the cells in the database are all its own.
+- The top goes to global routing on route run 14's trial views without overflow. Its tree stage now moves each delay cell more than 20 um from its load pins onto them, which took setup after global routing from -44.2 ps to +5.1 ps at SS, hold to +2.2 ps at FF and the slew pins from 296 to 23 (runs thelxinoe_mc_grt_10 and thelxinoe_mc_grt_11). Of the 23, 6 are the SRAM clock drivers' inputs, which each half's SRAM tap feeds over some 210 um.
+- The top's scan chains are stitched again in tree order (7754cbf), which cut the tree stage's hold cells from 21,378 to about 8,200.
 
 Runs and commits behind the figures:
 
-- partition layout: route run 14 (4ccea82, synthesis to global routing and the router's passes 0 to 16; b177d67, six passes resumed from pass 16; 6d5bc03, the trial that takes pass 16 as routed through the final stage and the ECO's first route pass); route run 15 (the clock gate split, tree and global routing on route run 14's placement, and its router); route run 13 (fdfd850, synthesis to global routing and the router's first two passes); route run 9 (synthesis on 9cfc8fd, tree and global routing on 34179d0, detailed routing stopped in its fourth pass); route run 10 (global routing on 0814e33 from route run 9's tree); route runs 11 and 12 (fa21b1c, 4951505, tree and global routing); route run 8 (6acfda7), the last partition with a final database
+- partition layout: route run 16 (route run 15's global routes on 6d5bc03's flow, router on 14 threads, passes 0 to 41); route run 14 (4ccea82, synthesis to global routing and the router's passes 0 to 16; b177d67, six passes resumed from pass 16; 6d5bc03, the trial that takes pass 16 as routed through the final stage and the ECO's first route pass); route run 15 (the clock gate split, tree and global routing on route run 14's placement, and its router); route run 13 (fdfd850, synthesis to global routing and the router's first two passes); route run 9 (synthesis on 9cfc8fd, tree and global routing on 34179d0, detailed routing stopped in its fourth pass); route run 10 (global routing on 0814e33 from route run 9's tree); route runs 11 and 12 (fa21b1c, 4951505, tree and global routing); route run 8 (6acfda7), the last partition with a final database
 - partition layer trials: run mc_channel_grt_10 on route run 8's tree database
 - partition ECO: trial on route run 8's final database on 0fab759, through repair and incremental global routing
-- top layout: run thelxinoe_mc_grt_9 (b177d67, to global routing on the views of route run 14's pass database 16); run thelxinoe_mc_grt_10 (6d5bc03, tree and global routing on the trial's final views); run thelxinoe_mc_cts_4 (4488daf, to the tree on route run 14's global-route database); run thelxinoe_mc_cts_3 (7754cbf, to the tree on route run 13's tree database); runs thelxinoe_mc_grt_7 (9b03130, to the tree) and thelxinoe_mc_grt_8 (7698f1d, global routing on that tree); trial run thelxinoe_mc_grt_6 (9139fe0) on route run 8's partition; route run 4 (6acfda7) the last routed top
+- top layout: run thelxinoe_mc_grt_11 (aba05e1, tree and global routing on the trial's final views, delay cells at their loads); run thelxinoe_mc_grt_9 (b177d67, to global routing on the views of route run 14's pass database 16); run thelxinoe_mc_grt_10 (6d5bc03, tree and global routing on the trial's final views); run thelxinoe_mc_cts_4 (4488daf, to the tree on route run 14's global-route database); run thelxinoe_mc_cts_3 (7754cbf, to the tree on route run 13's tree database); runs thelxinoe_mc_grt_7 (9b03130, to the tree) and thelxinoe_mc_grt_8 (7698f1d, global routing on that tree); trial run thelxinoe_mc_grt_6 (9139fe0) on route run 8's partition; route run 4 (6acfda7) the last routed top
 - partition sign-off: on route run 14's trial, `signoff run` of a copy of the configuration that names the base variant, `-j 4` on 6d5bc03, stopped after gatesim; `signoff run signoff/mc_channel.toml --record -j 4` on 6028c52 (route run 7); on route run 8 before its ECO, `--only structure,equiv,rtl` and `--only slack,electrical,clocks` with a copy of the configuration that names the base variant; `--only design,bench,mutants -j 4` on 1352725
 - top sign-off: `signoff run signoff/thelxinoe_mc.toml --record -j 8` on 6ba2ef5 (route run 3); on 6acfda7 (route run 4) stopped with the machine after 14 checks; `--only design,bench,mutants -j 8` on 3a82000; `--only size` on the top's synthesis of c6ef432
-- bench: `signoff run --only lock,design,bench` on 5d879ef and on the bench of b604615 (17 of 17)
+- bench: `signoff run --only design,bench` with the write-buffer fill (7b9a762, 17 of 17); `signoff run --only lock,design,bench` on 5d879ef and on the bench of b604615 (17 of 17)
 - own checks: `make top-clock` and `make scan-shift-top` on route run 4; `make check-targets` on route run 3; `make flat-timing` on feab995 (route run 3); `make scan-shift` on route run 8; `make formal` (three unit proofs) and `make model-test` (66 tests) on 88b2a51
 
 | Target | Limit | Measured | Source |
@@ -61,9 +46,9 @@ Runs and commits behind the figures:
 | Setup at SS, partition | positive | -44.9 ps on the trial of route run 14 (72 endpoints), output setup -35.4 ps; +5.0 ps after the ECO's repair on estimates, not routed; -9.5 ps on route run 14's global routes | sign-off on the trial's final database (6d5bc03); ECO log of that trial |
 | Hold at FF, partition | positive | -21.7 ps at FF on the trial of route run 14 (166 endpoints); 0.0 ps after the ECO's repair on estimates, not routed | sign-off on the trial's final database (6d5bc03); ECO log of that trial |
 | Slew, partition | 320 ps | 194 pins over at SS on the trial of route run 14 (worst 470 ps); none after the ECO's repair on estimates, not routed | sign-off on the trial's final database (6d5bc03); ECO log of that trial |
-| Setup at SS, top | positive | +5.8 ps on global routes over route run 14's partition; passed after routing in route run 4 | run thelxinoe_mc_grt_9 (flow's own timing); sign-off on route run 4 |
-| Hold, top | positive | func +2.6 ps at FF and +6.7 ps at SS on global routes; shift -33.3 ps at SS on an earlier trial's global routes | runs thelxinoe_mc_grt_9 and thelxinoe_mc_grt_6 (flow's own timing) |
-| Router violations | none | partition 10 after route run 14's sixteenth pass, 69 after six passes resumed from it, 8,433 after the first pass of the ECO's route on it; 44,408 after route run 14's first pass | run mc_channel_route_14 |
+| Setup at SS, top | positive | +5.1 ps on global routes over route run 14's trial views; passed after routing in route run 4 | run thelxinoe_mc_grt_11 (flow's own timing); sign-off on route run 4 |
+| Hold, top | positive | func +2.2 ps at FF on global routes; shift -33.3 ps at SS on an earlier trial's global routes | runs thelxinoe_mc_grt_11 and thelxinoe_mc_grt_6 (flow's own timing) |
+| Router violations | none | partition 4 after pass 27 of route run 16, still 4 at pass 41; 10 after route run 14's sixteenth pass; 8,433 after the first pass of the ECO's route on route run 14's trial | runs mc_channel_route_16 and mc_channel_route_14 |
 | Global-route overflow | none | partition 0 (route runs 9 and 10; run 11 after about 107 rounds; run 12 overflowed); top 0 (runs 6, 7 and 8) | runs mc_channel_route_10, mc_channel_route_11, thelxinoe_mc_grt_8 |
 | `mc_clk` insertion delay | at most 600 ps | 543.0 ps at SS, 368.6 ps at FF | `make top-clock`, route runs 4 and 7 |
 | Skew within a partition | 80 ps | 51.6 ps at SS, 47.5 ps at FF | `make top-clock`, route runs 4 and 7 |
@@ -106,12 +91,12 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
-- the partition's router convergence: route run 14 reached 10 violations after sixteen passes, most of them where the line buffer's clock gates crowd one spot, and a resume from its pass database came back only to 69 after six more passes; the present RTL has a trial final database with those 10 violations, and no partition without router violations
-- the top's mutants: 25 of 30 and 14 of 20 on 3a82000, one short of 26. Survivor 18 (bit 2 of the read index of `u_port3`'s line FIFO) is caught since the backpressure run's case of ten write lines waiting for their data at once (4f46087). Of the five survivors, 0 and 8 are unreachable by the unit proofs `own_cache_fill` and `wr_path_line_read`, 14 and 27 are slots that no run reaches, and 15 (`u_wbuf3.u_low`'s chip enable held on) only writes the holding register's line again into its own slot, which no output can show
+- the partition's router convergence: route run 16, with the clock gate split, reached 4 violations after pass 27 and stayed there to pass 41, on gated-tree roots at x 110 um and x 22 to 28 um; every tree buffer is a `BUFx12f`, and the next cure is a smaller buffer for small trees' roots or spreading the gates at x 110 um
+- the top's mutants: 25 of 30 and 14 of 20 on 3a82000, one short of 26. Survivor 18 (bit 2 of the read index of `u_port3`'s line FIFO) is caught since the backpressure run's case of ten write lines waiting for their data at once (4f46087). Of the five survivors, 0 and 8 are unreachable by the unit proofs `own_cache_fill` and `wr_path_line_read`, 14 is a write-buffer slot above the 45 that can ever be in use (specification, Write buffer), 27 a return slot that no run reaches, and 15 (`u_wbuf3.u_low`'s chip enable held on) only writes the holding register's line again into its own slot, which no output can show
 - the partition's hold cells (15% of its cells in route run 8): classes, scan chains ordered by clock leaf, pin-register latency
-- the top's hold cells after the tree: 8,202 in run thelxinoe_mc_cts_4 with the chains in tree order (21,378 before), of which 5,133 are register to register and 2,977 ahead of port registers; repair starts from the write buffers' holding registers behind their own gated trees (-75.9 ps before repair); in run thelxinoe_mc_grt_10, 233 of them drive the long wires to those registers at up to 853 ps of slew after global routing
+- the top's slew after global routing: 23 pins at SS in run thelxinoe_mc_grt_11 (296 before), 16 delay cells beside the SRAM pin edges and 6 SRAM clock driver inputs fed over some 210 um by each half's SRAM tap
 - the top's routing, ECO and sign-off on the present partition; the SRAM lead, where the flow's estimate (44.8 to 59.9 ps) and the clock report's on placement estimates (-4.9 to 23.1 ps) disagree; the M7 trunk rule (drawn at the minimum width, not yet judged by sign-off's drc)
-- the partition's ECO route: the ECO's detailed route works the whole partition again (8,433 violations after its first pass on the trial), so the ECO has no routed result, and the repairs it makes on estimates are not yet in a routed database
+- the ECO route of both levels: the router's own schedule left 8,433 violations after its first pass on route run 14's trial; the stepped route that replaces it has run only on a small design
 - both die-area goals, which the outline at 58% misses since `QUEUE_DEPTH` 5
 - flat timing on final databases of both levels
 - the hand-off views on the final databases of both levels: `make views` has written the partition's from route run 8's final database before its ECO, and the top's only from placed and clock-tree databases, without GDS or SPEF; the SDC with resolved port budgets was tried by hand on route run 10's global-route database only; the top's abstract obstructs every layer over the PLL keep-out
