@@ -92,8 +92,32 @@ Three lie at x 110 um, where route run 14 also left three shorts on the same roo
 That spot was not touched by the split, since none of its gates was copied, and the 15 um square round it holds 36 ``BUFx12f`` tree buffers and 7 gates among 459 XOR and XNOR cells, counted on the global-route database.
 The others are at the line buffer's gates at x 22 to 28 um, now spread along the strip rather than in one square.
 
+Late passes and the end of the process
+--------------------------------------
+
+Passes 21 to 42 left 5, then 10 (pass 25) and 7 (pass 26), and 4 from pass 27 to pass 42, each 2 to 8 minutes.
+The process ended with the session during pass 43, so it wrote no routed database; its pass databases stayed in the build folder.
+
+Stepped route resumed from pass 42
+----------------------------------
+
+The database after pass 42 was routed again in a new process with the resumed route (``route_resume.tcl``) and the stepped route (``route_steps.tcl``, at most 24 steps), on 14 threads, from 12:32.
+
+- The first two starts stopped with DRT-1231 ("Pin ``u_rd_path.line_buffer[42][54]$_DFFE_PP_/SE`` does not have access point"), once with the access points stored in the database and once with pin access worked out again, both about four minutes into the incremental step.
+  Every one of the 349,929 signal pins holds a preferred access point in that database, counted by script.
+  The resumed route now does what the ECO does: the net of such a pin (``net17855``, 60 pins) loses its wire and the route starts again in the same process. The third start ran through.
+- The incremental step, whose ripup keeps every stored wire, counted 991 violations on the reloaded wires, where the router had 4 in memory after pass 42 (21 minutes, 37.5 GB peak).
+- The search-and-repair steps then left 107, 29, 23, 20, 20 and 4 (step 6), and 4 after each of steps 7 to 15 (3.7 to 13 minutes a step).
+- The process was stopped during step 16, because it had reached the 4 that the router's own passes 27 to 42 also left. A stepped route writes its database only at its end, so this one wrote none.
+
+So on this layout the stepped route clears, within six steps, what the router finds on reloaded wires, and then stops where the router's own passes stopped. The partition's ``ROUTE_STEPS`` is now 8.
+
+Final stage from pass 42
+------------------------
+
+The database after pass 42 was then taken as routed, with its 4 violations (``ROUTE_AS_IS``), and run through the final stage, the ECO and sign-off; the figures are in the sign-off table and the README.
+
 Not done
 --------
 
-The router was still running at the time of this record (pass 21, five violations since pass 16), so there is no routed database, final stage or sign-off from this run yet.
 Since every tree buffer is an SLVT ``BUFx12f`` (``CTS_BUF_LIST``), the root buffers of small gated trees are as wide as the trunk's, and the next cure to try is a smaller buffer for those roots or spreading the gates at x 110 um.

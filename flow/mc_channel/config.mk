@@ -156,9 +156,12 @@ export PRE_DETAIL_ROUTE_TCL = $(CH_ROOT)/flow/mc_channel/route_start.tcl
 export CH_DECAP_TCL = $(CH_ROOT)/flow/common/decap.tcl
 export DECAP_TARGET_PF = 10
 # Stepped route of the ECO and of a resumed route, at most this many steps
-# after the incremental one. Empty runs the router's own schedule.
+# after the incremental one. Empty runs the router's own schedule. Resumed
+# from route run 16's pass 42, the incremental step found 991 violations on
+# the reloaded wires (the router had 4 in memory), six steps took them back
+# to those 4, and steps 7 to 15 left them there, so eight are allowed.
 export ROUTE_STEPS_TCL = $(CH_ROOT)/flow/common/route_steps.tcl
-export ROUTE_STEPS ?= 24
+export ROUTE_STEPS ?= 8
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(CH_ROOT)/flow/common/unique_names.tcl
