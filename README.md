@@ -22,8 +22,9 @@ Partition routing:
 
 - Route runs 9 to 13 tried layer adjustments, pin placement, cell padding and an uncapped router. Their first passes left 44,000 to 52,000 violations, and none was routed to the end.
 - Route run 14 (4ccea82) reached 10 violations after 16 passes, on the root nets of the line buffer's gated trees, where 28 gates and 75 tree buffers sat in one 10 um square. A resume from its pass database reworked every tile (450 violations after each of three passes) and came back only to 69. Taken as routed in a trial (6d5bc03), its final database passed 17 sign-off checks and failed lvs (5 shorts), routing, slack (setup -44.9 ps at SS, hold -21.7 ps at FF) and electrical (194 slew pins). The ECO's repair cleared those on estimates, but its route on the router's own schedule left 8,433 violations after one pass.
-- Route run 15 copies each wide-spread clock gate for every 40 um square of its registers (`flow/common/gate_split.tcl`), which takes the densest square from 103 cells to 62. Route run 16 routed that in one process: 47,020, 9,676 and 8,402 violations after the first three passes, then 1,247, 488, 352 and on to 5 after pass 16 (route run 14: 10) and 4 from pass 27 to pass 41, where it was still running when this was written, with passes two to three times shorter than route run 14's from pass 3 on. The last violations lie on gated-tree roots at x 110 um, which the split does not touch, and at x 22 to 28 um. Main now builds with the split (6c157f0).
-- The ECO stages of both levels and the partition's resumed route now step the router (`flow/common/route_steps.tcl`): one incremental step with marker cost, then search and repair with rising costs. On a small design this ended clean in 2 steps where the router's schedule took 4 and 5 passes (runs/route_steps_gcd.rst). It has not run on either level's database yet.
+- Route run 15 copies each wide-spread clock gate for every 40 um square of its registers (`flow/common/gate_split.tcl`), which takes the densest square from 103 cells to 62. Route run 16 routed that in one process: 47,020, 9,676 and 8,402 violations after the first three passes, then 1,247, 488, 352 and on to 5 after pass 16 (route run 14: 10), and 4 from pass 27 to pass 42, with passes two to three times shorter than route run 14's from pass 3 on. The last violations lie on gated-tree roots at x 110 um, which the split does not touch, and at x 22 to 28 um. Main builds with the split (6c157f0).
+- The ECO stages of both levels and the partition's resumed route step the router (`flow/common/route_steps.tcl`): one incremental step with marker cost, then search and repair with rising costs. Resumed from route run 16's pass 42, the incremental step found 991 violations on the reloaded wires, where the router had 4 in memory; six steps took them back to those 4, and nine more left them there (e6032d8, runs/mc_channel_route_16.rst).
+- Route run 16's database after pass 42 was taken as routed, with its 4 violations, through the final stage (setup -60.5 ps at SS on 150 endpoints, hold -23.6 ps at FF on 153, by the flow's final report) and the ECO, whose repair left setup -1.2 ps, hold -3.3 ps on 11 endpoints and no slew pin on estimates.
 
 Top:
 
