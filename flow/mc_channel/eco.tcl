@@ -301,6 +301,22 @@ if {$::env(SKIP_DETAILED_ROUTE)} {
   exit
 }
 
+# CLOCK NET SPACING
+# The tree builder gives its upper nets a non-default rule of double spacing.
+# The router's last violations in route runs 14 and 16 are all on such root
+# nets of small gated trees, on M2 among dense XOR cells (clknet_0__084681_
+# and two more at x 110 um, clknet_0__084661__split2 at x 24 um), where
+# passes 27 to 42 could not place them. The rule is taken off every net here:
+# the stored wires keep their wider spacing, and the router may route the
+# nets that it rips up at the minimum spacing.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  $net setNonDefaultRule NULL
+  incr ndr_nets
+}
+utl::info FLW 1069 "Non-default rule taken off $ndr_nets clock nets"
+
 # DETAILED ROUTE
 # On a routed database the router keeps the existing wires through its first
 # passes and routes only the nets without one. It can still stop with DRT-1231
