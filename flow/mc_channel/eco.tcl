@@ -350,6 +350,11 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 
+# Scan chain order, which the final report follows chain by chain
+foreach file {scan_chains.tsv scan_chains_order.tsv} {
+  file copy -force $::env(CH_ECO_SOURCE)/$file $::env(RESULTS_DIR)/$file
+}
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
