@@ -112,12 +112,26 @@ The database after pass 42 was routed again in a new process with the resumed ro
 
 So on this layout the stepped route clears, within six steps, what the router finds on reloaded wires, and then stops where the router's own passes stopped. The partition's ``ROUTE_STEPS`` is now 8.
 
-Final stage from pass 42
-------------------------
+Final stage and ECO from pass 42
+--------------------------------
 
-The database after pass 42 was then taken as routed, with its 4 violations (``ROUTE_AS_IS``), and run through the final stage, the ECO and sign-off; the figures are in the sign-off table and the README.
+The database after pass 42 was then taken as routed, with its 4 violations (``ROUTE_AS_IS``), and run through the final stage on 6d5bc03's flow, which equals main's up to the route stage.
+The final report reads setup -60.5 ps at SS on 150 endpoints and hold -23.6 ps at FF on 153, with the 19,681 scan links intact.
+
+The ECO ran on main's ``eco.tcl`` (121029a) with ``ROUTE_STEPS = 8`` on 14 threads, from 15:27:
+
+- Repair, on the final extraction: setup from -60.5 to -1.2 ps at SS (1 endpoint short), hold from -22.5 to -3.3 ps at FF (11 endpoints that no delay cell could mend without breaking setup), slew and capacitance pins from 178 to 0, and clock pins over 60 ps from 10 to 0.
+  It added 302 cells and removed 2, and 817 nets were left to route.
+- Before the route, the stage takes the tree builder's double-spacing rule off all 600 clock nets that held one, since all four of the router's last violations were on such root nets. The stored wires keep their spacing.
+- The first start stopped with DRT-1231 on the same scan-enable pin as the resume, and the retry ran through.
+- The stepped route left 5,565 violations after the incremental step, then 2,713, 9, 2, 2 and 0 after step 5. It took 25 minutes in all, with a 37.5 GB peak.
+- The final report on the ECO's database, after routing and extraction, reads setup -38.4 ps at SS (99 endpoints, total -800.9 ps) and hold -9.8 ps at FF (11 endpoints). The worst path runs from ``u_txn_handler.issue_addr[2]`` into ``issue_addr[4]``: its launch clock arrives 62 ps after the capture clock, and behind the 40-load buffer ``place13440`` the stage ``_090585_`` (``OA222x2``, 0.6 fF of load) reads 192.8 ps, input wire included.
+  The ECO's estimates from placement missed these by up to 37 ps.
+- The final report's chain check stopped on the scan chain order, which was missing in the ECO's variant. The ECO stage now copies it (f816803), and the report was run again by hand after copying the file.
 
 Not done
 --------
 
-Since every tree buffer is an SLVT ``BUFx12f`` (``CTS_BUF_LIST``), the root buffers of small gated trees are as wide as the trunk's, and the next cure to try is a smaller buffer for those roots or spreading the gates at x 110 um.
+The ECO's routed setup and hold misses need another round: the ECO can run again on its own routed database, as a second variant.
+Sign-off of the ECO's database is recorded in runs/signoff.csv.
+The gated-tree roots' rule is taken off only in the ECO. Taken off in the tree stage, it would reach the first route too, and the root buffers of small gated trees are still ``BUFx12f`` like the trunk's (``CTS_BUF_LIST``); a smaller buffer there, or spreading the gates at x 110 um, is the cure to judge at global routing on the next full build.
