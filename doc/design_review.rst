@@ -137,7 +137,7 @@ Each finding below names the change that answers it and the run or test that sho
    * - R1
      - The partition's detailed router was capped at two passes (43,315 then 8,336 violations, 33.5 GB). Global routing loaded M2 and M3 to 58% and 71% and M4 and M5 to 28% and 51%, and the violations sat on M2 and M3 (end-of-line keep-out, spacing, shorts) and in the crowded line-buffer strip.
      - Global-route adjustments of 0.50, 0.45, 0 and 0 on M2 to M5, the line-buffer strip held to 80% in global placement, the DFI read-data pins placed along the capture registers, and the router left to its own iteration limit.
-     - Run mc_channel_grt_10 (16% of the M2 and 22% of the M3 demand moved up, no overflow). In route run 9 the router left 51,837, 12,849 and 11,712 violations after three passes and was stopped as not converging. Its first pass against route run 8's shows the crowding moved up: end-of-line keep-out on M4 1,381 to 4,010, shorts on M5 154 to 1,793, V4 cut spacing 255 to 1,849, while M2's keep-out fell only from 11,946 to 10,389. Open. Route run 10 takes 0.15 back on M4 and M5. The router works each pass in four batches of tiles spread over the die, and route run 10's first pass counted 11,460 and 21,221 violations after its first two batches, against route run 9's 14,529 and 23,208, so the change alone is not enough. It has not been routed to the end. Route run 8's violations stay at 26 to 40 per 100 um2 up to 85% of cell area, and 6,660 of 8,336 lie between wires of two nets. Padding every cell by one site (route runs 11 and 12) added 4.5% of wire and 4.8% of vias and overflow on clock nets in the line-buffer strip, so it was not taken. Route run 14 let the router run past its first passes: 44,408, 9,197 and 7,736 violations after the three passes that reroute every net, then 1,728 down to 10 after the seventeenth. After pass 5, 560 of 743 violations lay between x 20 and 40 um, where 77 of the 132 clock gates sit at nearly one centroid with their tree buffers (81 BUFx12f and 28 gates in one 100 um2 square at 85%). Resumed from the database after pass 16, the router worked every tile again, left 450 violations and came down to 69 in six more passes, so it was stopped. Taken as routed for a trial, the database after pass 16 fails sign-off's lvs on 5 shorts, four of them on gated-tree root nets. Route run 15 copies each gate of 64 or more registers spread beyond 40 um into one gate for each 40 um square of its registers (73 gates into 163 more), which takes the densest 10 um square of gates and tree buffers from 103 cells to 62 with no global-route overflow. Its first three router passes left 47,020, 9,676 and 8,402 violations, 5 to 9% more than route run 14's. Route run 16 routed that split in one process: 1,247, 488 and 352 violations after passes 3 to 5, 5 after pass 16 (route run 14: 10), and 4 from pass 27 to pass 42, with passes two to three times shorter. The last 4 are shorts and spacing on M2 against gated-tree root nets at x 110 um, where 36 ``BUFx12f`` and 7 gates that the split does not copy sit among 459 XOR and XNOR cells, and at x 22 to 28 um. Resumed from pass 42 with the stepped route, the router found 991 violations on the reloaded wires, cleared them in six steps back to the same 4, and nine more steps left those. Open: the next cure is a smaller buffer for small gated trees' roots, or spreading the gates at x 110 um.
+     - Run mc_channel_grt_10 (16% of the M2 and 22% of the M3 demand moved up, no overflow). In route run 9 the router left 51,837, 12,849 and 11,712 violations after three passes and was stopped as not converging. Its first pass against route run 8's shows the crowding moved up: end-of-line keep-out on M4 1,381 to 4,010, shorts on M5 154 to 1,793, V4 cut spacing 255 to 1,849, while M2's keep-out fell only from 11,946 to 10,389. Open. Route run 10 takes 0.15 back on M4 and M5. The router works each pass in four batches of tiles spread over the die, and route run 10's first pass counted 11,460 and 21,221 violations after its first two batches, against route run 9's 14,529 and 23,208, so the change alone is not enough. It has not been routed to the end. Route run 8's violations stay at 26 to 40 per 100 um2 up to 85% of cell area, and 6,660 of 8,336 lie between wires of two nets. Padding every cell by one site (route runs 11 and 12) added 4.5% of wire and 4.8% of vias and overflow on clock nets in the line-buffer strip, so it was not taken. Route run 14 let the router run past its first passes: 44,408, 9,197 and 7,736 violations after the three passes that reroute every net, then 1,728 down to 10 after the seventeenth. After pass 5, 560 of 743 violations lay between x 20 and 40 um, where 77 of the 132 clock gates sit at nearly one centroid with their tree buffers (81 BUFx12f and 28 gates in one 100 um2 square at 85%). Resumed from the database after pass 16, the router worked every tile again, left 450 violations and came down to 69 in six more passes, so it was stopped. Taken as routed for a trial, the database after pass 16 fails sign-off's lvs on 5 shorts, four of them on gated-tree root nets. Route run 15 copies each gate of 64 or more registers spread beyond 40 um into one gate for each 40 um square of its registers (73 gates into 163 more), which takes the densest 10 um square of gates and tree buffers from 103 cells to 62 with no global-route overflow. Its first three router passes left 47,020, 9,676 and 8,402 violations, 5 to 9% more than route run 14's. Route run 16 routed that split in one process: 1,247, 488 and 352 violations after passes 3 to 5, 5 after pass 16 (route run 14: 10), and 4 from pass 27 to pass 42, with passes two to three times shorter. The last 4 are shorts and spacing on M2 against gated-tree root nets at x 110 um, where 36 ``BUFx12f`` and 7 gates that the split does not copy sit among 459 XOR and XNOR cells, and at x 22 to 28 um. Resumed from pass 42 with the stepped route, the router found 991 violations on the reloaded wires, cleared them in six steps back to the same 4, and nine more steps left those. All four carry the tree builder's double-spacing rule. The ECO stage takes that rule off the clock nets before its route, and on route run 16's pass 42 its stepped route ended at 0 violations after five steps. Sign-off on that database (f816803) passes routing, drc in the 52 windows the deck ran, and lvs. Open: the flow's own first route still ends at 4; the rule is to come off in the tree stage, or the small trees' roots are to get a smaller buffer, judged at global routing on the next full build.
    * - R2
      - Hold repair added 11,865 cells (15% of the partition) behind a tree with 108 ps of latency spread.
      - A report splits hold endpoints and hold cells by class. The scan chains are stitched again after the tree, leaf by leaf from the latest leaf to the earliest, so that 17,393 of 19,099 links share a leaf. The port registers' clock was moved earlier in three ways, and each gained nothing or broke hold on the short pipelines behind them, so their delay cells stay.
@@ -149,7 +149,7 @@ Each finding below names the change that answers it and the run or test that sho
    * - R4
      - The partition's ECO stopped with GRT-0703.
      - The incremental global router loads the stored routes before the first edit, and the stage stops (FLW-1068) if there are none.
-     - ECO trial on route run 8's final database: repairs, legalisation and incremental global routing ran through (setup -55.8 to +5.0 ps, slew pins 145 to 0 on estimates). Its detailed routing was stopped for memory and has not run.
+     - ECO trial on route run 8's final database: repairs, legalisation and incremental global routing ran through (setup -55.8 to +5.0 ps, slew pins 145 to 0 on estimates).  On route run 16's pass 42 the ECO ran through, its route stepped (one incremental step, then search and repair with rising costs): 5,565, 2,713, 9, 2, 2 and 0 violations, 25 minutes. Its repair on estimates left setup -1.2 ps and hold -3.3 ps, and sign-off on the routed result reads setup -38.4 ps, hold -10.3 ps and 23 slew pins on one net; a second ECO round has not run.
    * - R5
      - The top's DFI port buffers spread along the 4.32 um south channel and overflowed global routing (206).
      - The partition row sits 6.48 um up, on the M4 pitch, and each DFI buffer is placed at the x of its partition pin in a band sized from the pin pitch.

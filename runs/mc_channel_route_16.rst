@@ -129,9 +129,36 @@ The ECO ran on main's ``eco.tcl`` (121029a) with ``ROUTE_STEPS = 8`` on 14 threa
   The ECO's estimates from placement missed these by up to 37 ps.
 - The final report's chain check stopped on the scan chain order, which was missing in the ECO's variant. The ECO stage now copies it (f816803), and the report was run again by hand after copying the file.
 
+Sign-off of the ECO's database
+------------------------------
+
+``signoff run signoff/mc_channel.toml -j 4`` on f816803 (a worktree of that commit whose build folder holds this run's results), 46 minutes, gives SIGNOFF FAIL with 19 checks passed.
+
+- **Passed:** placement, size, structure, crossings, design, grid, equiv, parasitics, corners, coverage, power, exceptions, constrained, sdc, bench (15 of 15), ir, rtl, gatesim and mutants.
+- **Routing, drc (52 of the die's 260 windows), lvs and clocks** failed only on their own pending rows, because nothing under those rows fails any more. The rows are removed.
+- **Open:**
+  - slack: setup -38.4 ps at SS (104 of 39,637 endpoints), output setup -4.7 ps (3 of 715 outputs, ``ret_data[231]``), hold -10.3 ps at FF in both modes (13 endpoints, ``req_tag[6]`` into ``u_req_in.in_tag[6]``);
+  - electrical: 23 pins over the 320 ps slew limit in every corner and mode, all of them far loads of ``net13429``, which the buffer ``place13440`` drives to 40 loads (worst ``_090449_/B1`` at 364 ps at SS);
+  - goals: die area 24,404 um2 against 23,400.
+- **record** failed, because runs/signoff.csv still holds the figures of route run 7's recorded run, and this run was made without ``--record``.
+
+.. code-block:: none
+
+   FAIL  lvs          7 of 8 items passed, 217 s
+           fail pending/*: nothing fails under the pending row mc_channel:lvs: remove the row
+   FAIL  routing      6 of 7 items passed, 2032 s
+           fail pending/*: nothing fails under the pending row mc_channel:routing: remove the row
+   FAIL  drc          3 of 4 items passed, 2258 s
+           fail pending/*: nothing fails under the pending row mc_channel:drc: remove the row
+           note: the deck ran on 52 of the die's 260 windows; --seed draws others
+   OPEN  slack        26 of 30 items passed, 1062 s
+           fail setup/func/SS: -0.038408 ns (at least 0), u_txn_handler.issue_addr[2]$_DFF_P_/QN to u_txn_handler.issue_addr[4]$_DFF_P_/D; 104 of 39637 endpoints miss
+   OPEN  electrical   7 of 13 items passed, 1060 s
+           fail slew/func/SS: 23 pins over; worst _090449_/B1 0.364 ns (at most 0.32)
+   SIGNOFF FAIL mc_channel (not signed off): 19 passed; failed: routing, drc, lvs, clocks, record; open: slack, electrical, goals
+
 Not done
 --------
 
 The ECO's routed setup and hold misses need another round: the ECO can run again on its own routed database, as a second variant.
-Sign-off of the ECO's database is recorded in runs/signoff.csv.
 The gated-tree roots' rule is taken off only in the ECO. Taken off in the tree stage, it would reach the first route too, and the root buffers of small gated trees are still ``BUFx12f`` like the trunk's (``CTS_BUF_LIST``); a smaller buffer there, or spreading the gates at x 110 um, is the cure to judge at global routing on the next full build.

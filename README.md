@@ -8,13 +8,13 @@ The top, `thelxinoe_mc`, holds the four mesh-stop port pairs, the write buffers 
 
 ![Partition after detailed routing](doc/images/mc_channel_route.png)
 
-The pictures are the top after detailed routing in run thelxinoe_mc_route_4 and the partition in the trial of route run 14, as the flow's final report draws them. The top shows the four partitions in the south row around the PLL keep-out, and the SRAM groups with the top's logic in the north band, with 2,282 router violations left after three passes along the north band's south edge and at the SRAMs' pin edges. The partition is the router's database after pass 16 taken as routed, with its last 10 violations at x 22 to 30 um and x 110 to 112 um.
+The pictures are the top after detailed routing in run thelxinoe_mc_route_4 and the partition after route run 16's ECO, as the flow's final report draws them. The top shows the four partitions in the south row around the PLL keep-out, and the SRAM groups with the top's logic in the north band, with 2,282 router violations left after three passes along the north band's south edge and at the SRAMs' pin edges. The partition has no router violation left.
 
 ## Status
 
 The figures below come from main at the commit that last changed this section, and each names its run.
 
-**Not signed off.** Neither level gives SIGNOFF PASS. Both have been routed to GDS on earlier RTL (the partition in route run 8, the top in route run 4), and each has a whole recorded `signoff run` from then. On the present RTL no partition is routed without router violations, so neither level has a final database to sign off, and release 1.0 has not been made.
+**Not signed off.** Neither level gives SIGNOFF PASS. The partition of the present RTL is now routed without router violations (route run 16's ECO), and its whole `signoff run` on f816803 fails only on slack, slew, the die-area goal and the run record: routing, drc, lvs and clocks pass apart from their stale pending rows, which are now removed. The top has not been routed on the present RTL, and release 1.0 has not been made.
 
 The RTL changed after route run 8 for four reasons, each with its report: `line_read` and `issue_entry` copied per slice (route run 8's routed setup), the ownership-cache rate fix with `QUEUE_DEPTH` 5 (the workload run read 5.45 cycles per line), the LRU order against a racing install (bench run `lru`), and the refresh interval of `T_REFI` cycles (the refresh run).
 
@@ -24,32 +24,33 @@ Partition routing:
 - Route run 14 (4ccea82) reached 10 violations after 16 passes, on the root nets of the line buffer's gated trees, where 28 gates and 75 tree buffers sat in one 10 um square. A resume from its pass database reworked every tile (450 violations after each of three passes) and came back only to 69. Taken as routed in a trial (6d5bc03), its final database passed 17 sign-off checks and failed lvs (5 shorts), routing, slack (setup -44.9 ps at SS, hold -21.7 ps at FF) and electrical (194 slew pins). The ECO's repair cleared those on estimates, but its route on the router's own schedule left 8,433 violations after one pass.
 - Route run 15 copies each wide-spread clock gate for every 40 um square of its registers (`flow/common/gate_split.tcl`), which takes the densest square from 103 cells to 62. Route run 16 routed that in one process: 47,020, 9,676 and 8,402 violations after the first three passes, then 1,247, 488, 352 and on to 5 after pass 16 (route run 14: 10), and 4 from pass 27 to pass 42, with passes two to three times shorter than route run 14's from pass 3 on. The last violations lie on gated-tree roots at x 110 um, which the split does not touch, and at x 22 to 28 um. Main builds with the split (6c157f0).
 - The ECO stages of both levels and the partition's resumed route step the router (`flow/common/route_steps.tcl`): one incremental step with marker cost, then search and repair with rising costs. Resumed from route run 16's pass 42, the incremental step found 991 violations on the reloaded wires, where the router had 4 in memory; six steps took them back to those 4, and nine more left them there (e6032d8, runs/mc_channel_route_16.rst).
-- Route run 16's database after pass 42 was taken as routed, with its 4 violations, through the final stage (setup -60.5 ps at SS on 150 endpoints, hold -23.6 ps at FF on 153, by the flow's final report) and the ECO, whose repair left setup -1.2 ps, hold -3.3 ps on 11 endpoints and no slew pin on estimates.
+- Route run 16's database after pass 42 was taken as routed, with its 4 violations, through the final stage (setup -60.5 ps at SS on 150 endpoints, hold -23.6 ps at FF on 153, by the flow's final report) and the ECO. The ECO's repair left setup -1.2 ps, hold -3.3 ps on 11 endpoints and no slew pin on estimates. It then takes the tree builder's double-spacing rule off the clock nets, since all four last violations were on such root nets, and its stepped route ended at 0 violations after five steps (25 minutes). Sign-off on f816803 then reads setup -38.4 ps at SS, output setup -4.7 ps, hold -10.3 ps at FF on 13 endpoints, and 23 slew pins, all far loads of one 40-load net (runs/mc_channel_route_16.rst).
 
 Top:
 
-- The top goes to global routing on route run 14's trial views without overflow. Its tree stage now moves each delay cell more than 20 um from its load pins onto them, which took setup after global routing from -44.2 ps to +5.1 ps at SS, hold to +2.2 ps at FF and the slew pins from 296 to 23 (runs thelxinoe_mc_grt_10 and thelxinoe_mc_grt_11). Of the 23, 6 are the SRAM clock drivers' inputs, which each half's SRAM tap feeds over some 210 um.
+- On the views of route run 16's ECO database, the top goes to global routing without overflow, with setup +4.3 ps at SS and hold -1.9 ps at FF on one endpoint (run thelxinoe_mc_grt_12, f816803). Its detailed route was started and had not ended at this commit.
+- On route run 14's trial views the top also went to global routing without overflow. Its tree stage now moves each delay cell more than 20 um from its load pins onto them, which took setup after global routing from -44.2 ps to +5.1 ps at SS, hold to +2.2 ps at FF and the slew pins from 296 to 23 (runs thelxinoe_mc_grt_10 and thelxinoe_mc_grt_11). Of the 23, 6 are the SRAM clock drivers' inputs, which each half's SRAM tap feeds over some 210 um.
 - The top's scan chains are stitched again in tree order (7754cbf), which cut the tree stage's hold cells from 21,378 to about 8,200.
 
 Runs and commits behind the figures:
 
-- partition layout: route run 16 (route run 15's global routes on 6d5bc03's flow, router on 14 threads, passes 0 to 41); route run 14 (4ccea82, synthesis to global routing and the router's passes 0 to 16; b177d67, six passes resumed from pass 16; 6d5bc03, the trial that takes pass 16 as routed through the final stage and the ECO's first route pass); route run 15 (the clock gate split, tree and global routing on route run 14's placement, and its router); route run 13 (fdfd850, synthesis to global routing and the router's first two passes); route run 9 (synthesis on 9cfc8fd, tree and global routing on 34179d0, detailed routing stopped in its fourth pass); route run 10 (global routing on 0814e33 from route run 9's tree); route runs 11 and 12 (fa21b1c, 4951505, tree and global routing); route run 8 (6acfda7), the last partition with a final database
+- partition layout: route run 16 (route run 15's global routes on 6d5bc03's flow, router on 14 threads, passes 0 to 42; stepped resume from pass 42 on e6032d8; final stage from pass 42 and the ECO on 121029a's `eco.tcl`, report again on f816803); route run 14 (4ccea82, synthesis to global routing and the router's passes 0 to 16; b177d67, six passes resumed from pass 16; 6d5bc03, the trial that takes pass 16 as routed through the final stage and the ECO's first route pass); route run 15 (the clock gate split, tree and global routing on route run 14's placement, and its router); route run 13 (fdfd850, synthesis to global routing and the router's first two passes); route run 9 (synthesis on 9cfc8fd, tree and global routing on 34179d0, detailed routing stopped in its fourth pass); route run 10 (global routing on 0814e33 from route run 9's tree); route runs 11 and 12 (fa21b1c, 4951505, tree and global routing); route run 8 (6acfda7), the last partition with a final database
 - partition layer trials: run mc_channel_grt_10 on route run 8's tree database
 - partition ECO: trial on route run 8's final database on 0fab759, through repair and incremental global routing
-- top layout: run thelxinoe_mc_grt_11 (aba05e1, tree and global routing on the trial's final views, delay cells at their loads); run thelxinoe_mc_grt_9 (b177d67, to global routing on the views of route run 14's pass database 16); run thelxinoe_mc_grt_10 (6d5bc03, tree and global routing on the trial's final views); run thelxinoe_mc_cts_4 (4488daf, to the tree on route run 14's global-route database); run thelxinoe_mc_cts_3 (7754cbf, to the tree on route run 13's tree database); runs thelxinoe_mc_grt_7 (9b03130, to the tree) and thelxinoe_mc_grt_8 (7698f1d, global routing on that tree); trial run thelxinoe_mc_grt_6 (9139fe0) on route run 8's partition; route run 4 (6acfda7) the last routed top
-- partition sign-off: on route run 14's trial, `signoff run` of a copy of the configuration that names the base variant, `-j 4` on 6d5bc03, stopped after gatesim; `signoff run signoff/mc_channel.toml --record -j 4` on 6028c52 (route run 7); on route run 8 before its ECO, `--only structure,equiv,rtl` and `--only slack,electrical,clocks` with a copy of the configuration that names the base variant; `--only design,bench,mutants -j 4` on 1352725
+- top layout: run thelxinoe_mc_grt_12 (f816803, synthesis to global routing on route run 16's ECO views); run thelxinoe_mc_grt_11 (aba05e1, tree and global routing on the trial's final views, delay cells at their loads); run thelxinoe_mc_grt_9 (b177d67, to global routing on the views of route run 14's pass database 16); run thelxinoe_mc_grt_10 (6d5bc03, tree and global routing on the trial's final views); run thelxinoe_mc_cts_4 (4488daf, to the tree on route run 14's global-route database); run thelxinoe_mc_cts_3 (7754cbf, to the tree on route run 13's tree database); runs thelxinoe_mc_grt_7 (9b03130, to the tree) and thelxinoe_mc_grt_8 (7698f1d, global routing on that tree); trial run thelxinoe_mc_grt_6 (9139fe0) on route run 8's partition; route run 4 (6acfda7) the last routed top
+- partition sign-off: `signoff run signoff/mc_channel.toml -j 4` on f816803 (route run 16's ECO database, from a worktree of that commit whose build folder holds the run's results); on route run 14's trial, `signoff run` of a copy of the configuration that names the base variant, `-j 4` on 6d5bc03, stopped after gatesim; `signoff run signoff/mc_channel.toml --record -j 4` on 6028c52 (route run 7); on route run 8 before its ECO, `--only structure,equiv,rtl` and `--only slack,electrical,clocks` with a copy of the configuration that names the base variant; `--only design,bench,mutants -j 4` on 1352725
 - top sign-off: `signoff run signoff/thelxinoe_mc.toml --record -j 8` on 6ba2ef5 (route run 3); on 6acfda7 (route run 4) stopped with the machine after 14 checks; `--only design,bench,mutants -j 8` on 3a82000; `--only size` on the top's synthesis of c6ef432
 - bench: `signoff run --only design,bench` with the write-buffer fill (7b9a762, 17 of 17); `signoff run --only lock,design,bench` on 5d879ef and on the bench of b604615 (17 of 17)
 - own checks: `make top-clock` and `make scan-shift-top` on route run 4; `make check-targets` on route run 3; `make flat-timing` on feab995 (route run 3); `make scan-shift` on route run 8; `make formal` (three unit proofs) and `make model-test` (66 tests) on 88b2a51
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, partition | positive | -44.9 ps on the trial of route run 14 (72 endpoints), output setup -35.4 ps; +5.0 ps after the ECO's repair on estimates, not routed; -9.5 ps on route run 14's global routes | sign-off on the trial's final database (6d5bc03); ECO log of that trial |
-| Hold at FF, partition | positive | -21.7 ps at FF on the trial of route run 14 (166 endpoints); 0.0 ps after the ECO's repair on estimates, not routed | sign-off on the trial's final database (6d5bc03); ECO log of that trial |
-| Slew, partition | 320 ps | 194 pins over at SS on the trial of route run 14 (worst 470 ps); none after the ECO's repair on estimates, not routed | sign-off on the trial's final database (6d5bc03); ECO log of that trial |
+| Setup at SS, partition | positive | -38.4 ps at SS (104 endpoints), output setup -4.7 ps (3 outputs); -1.2 ps after the ECO's repair on estimates | sign-off on route run 16's ECO database (f816803); ECO log |
+| Hold at FF, partition | positive | -10.3 ps at FF in both modes (13 endpoints, `req_tag` into `u_req_in.in_tag`) | sign-off on route run 16's ECO database (f816803) |
+| Slew, partition | 320 ps | 23 pins over in every corner (worst 364 ps at SS), all far loads of one 40-load net | sign-off on route run 16's ECO database (f816803) |
 | Setup at SS, top | positive | +5.1 ps on global routes over route run 14's trial views; passed after routing in route run 4 | run thelxinoe_mc_grt_11 (flow's own timing); sign-off on route run 4 |
 | Hold, top | positive | func +2.2 ps at FF on global routes; shift -33.3 ps at SS on an earlier trial's global routes | runs thelxinoe_mc_grt_11 and thelxinoe_mc_grt_6 (flow's own timing) |
-| Router violations | none | partition 4 after pass 27 of route run 16, still 4 at pass 41; 10 after route run 14's sixteenth pass; 8,433 after the first pass of the ECO's route on route run 14's trial | runs mc_channel_route_16 and mc_channel_route_14 |
+| Router violations | none | partition 0 after the ECO's stepped route (route run 16's pass 42 had 4, on double-spaced clock root nets); sign-off's routing, drc (52 windows) and lvs pass on it; top not routed on the present RTL | run mc_channel_route_16; sign-off on route run 16's ECO database (f816803) |
 | Global-route overflow | none | partition 0 (route runs 9 and 10; run 11 after about 107 rounds; run 12 overflowed); top 0 (runs 6, 7 and 8) | runs mc_channel_route_10, mc_channel_route_11, thelxinoe_mc_grt_8 |
 | `mc_clk` insertion delay | at most 600 ps | 543.0 ps at SS, 368.6 ps at FF | `make top-clock`, route runs 4 and 7 |
 | Skew within a partition | 80 ps | 51.6 ps at SS, 47.5 ps at FF | `make top-clock`, route runs 4 and 7 |
@@ -57,7 +58,7 @@ Runs and commits behind the figures:
 | Regional gate outputs | within 25 ps | 0.6 ps | `make top-clock`, route runs 4 and 7 |
 | SRAM clock ahead of its input registers | 40 to 60 ps | 58.0 to 111.9 ps at SS (missed) | `make top-clock`, route runs 4 and 7 |
 | Flat timing across the hierarchy | positive | func setup -92.1 ps at SS, hold -13.3 ps at FF; shift hold -474.2 ps at SS | `make flat-timing` on feab995, route run 3 |
-| Partition outline | goal 23,400 um2 | 24,383 um2 (125.6 x 194.1 um) at 58%, over the goal since `QUEUE_DEPTH` 5 | route run 9's floorplan |
+| Partition outline | goal 23,400 um2 | 24,404 um2 in sign-off (24,383 um2, 125.6 x 194.1 um, at 58% in route run 9's floorplan), over the goal since `QUEUE_DEPTH` 5 | sign-off on route run 16's ECO database (f816803); route run 9's floorplan |
 | Top die | goal 177,500 um2 | 182,591 um2 (633.798 x 288.090 um) on route run 9's partition; 177,447 um2 on route run 8's | runs thelxinoe_mc_grt_7 and thelxinoe_mc_grt_6 |
 | Partition utilization at start | 58% | 58% (65% after the tree) | route run 9's floorplan and tree reports |
 | SLVT share | at most 25% | partition 9.7% (route run 8), top 5.94% (route run 3) | final report of route run 8; `make check-targets` |
@@ -71,6 +72,7 @@ Runs and commits behind the figures:
 
 Closed:
 
+- a partition of the present RTL routed without router violations (route run 16's ECO), on which sign-off's routing, drc (in the 52 windows it ran), lvs and clocks pass (f816803)
 - specification, interface, protocol models, review tables and reference model (doc/, model/)
 - the throughput target: 2.000 cycles per line on both streams of the workload run, after the ownership-cache rate fix and `QUEUE_DEPTH` 5
 - the ownership cache's least-recently-used order against a racing install: the case opens the ownership run, and fails with 16 errors on the RTL before 4190856
@@ -92,12 +94,13 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
-- the partition's router convergence: route run 16, with the clock gate split, reached 4 violations after pass 27 and stayed there to pass 41, on gated-tree roots at x 110 um and x 22 to 28 um; every tree buffer is a `BUFx12f`, and the next cure is a smaller buffer for small trees' roots or spreading the gates at x 110 um
+- the partition's router convergence in one flow run: route run 16's own passes stopped at 4 violations on double-spaced root nets of small gated trees, and only the ECO, which takes that rule off, routed them clean. The rule is still applied in the tree stage, and the next full build should take it off there (or give small trees' roots a smaller buffer than `BUFx12f`), judged at global routing
+- the partition's routed slack and slew: setup -38.4 ps, output setup -4.7 ps, hold -10.3 ps and 23 slew pins on one net in sign-off on f816803; a second ECO round on the ECO's routed database has not run. The run record check fails until a run with `--record` writes runs/signoff.csv again
 - the top's mutants: 25 of 30 and 14 of 20 on 3a82000, one short of 26. Survivor 18 (bit 2 of the read index of `u_port3`'s line FIFO) is caught since the backpressure run's case of ten write lines waiting for their data at once (4f46087). Of the five survivors, 0 and 8 are unreachable by the unit proofs `own_cache_fill` and `wr_path_line_read`, 14 is a write-buffer slot above the 45 that can ever be in use (specification, Write buffer), 27 a return slot that no run reaches, and 15 (`u_wbuf3.u_low`'s chip enable held on) only writes the holding register's line again into its own slot, which no output can show
 - the partition's hold cells (15% of its cells in route run 8): classes, scan chains ordered by clock leaf, pin-register latency
 - the top's slew after global routing: 23 pins at SS in run thelxinoe_mc_grt_11 (296 before), 16 delay cells beside the SRAM pin edges and 6 SRAM clock driver inputs fed over some 210 um by each half's SRAM tap
 - the top's routing, ECO and sign-off on the present partition; the SRAM lead, where the flow's estimate (44.8 to 59.9 ps) and the clock report's on placement estimates (-4.9 to 23.1 ps) disagree; the M7 trunk rule (drawn at the minimum width, not yet judged by sign-off's drc)
-- the ECO route of both levels: the router's own schedule left 8,433 violations after its first pass on route run 14's trial; the stepped route that replaces it has run only on a small design
+- the top's ECO route: the stepped route ran clean on the partition's ECO (5,565 violations after the incremental step, 0 after step 5) but has not run on the top
 - both die-area goals, which the outline at 58% misses since `QUEUE_DEPTH` 5
 - flat timing on final databases of both levels
 - the hand-off views on the final databases of both levels: `make views` has written the partition's from route run 8's final database before its ECO, and the top's only from placed and clock-tree databases, without GDS or SPEF; the SDC with resolved port budgets was tried by hand on route run 10's global-route database only; the top's abstract obstructs every layer over the PLL keep-out
