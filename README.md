@@ -91,7 +91,7 @@ Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
 - the layout of the present RTL at both levels: the read-return outputs of route run 17 (setup -165.4 ps on global routes), its detailed route, final stage, ECO and sign-off, and the top's layout, ECO and sign-off on its views. The partition's router convergence without the double-spacing rule in the tree is not measured yet
 - the partition's routed slack and slew, last measured on the RTL of f816803 (setup -38.4 ps, output setup -4.7 ps, hold -10.3 ps, 23 slew pins on one net); the run record check fails until a run with `--record` writes runs/signoff.csv again
-- the top's mutants: 25 of 30 over all modules on 60542e9, one short of 26. The `dram_rules` run now catches survivors 27 and 28 of the draw on 85b3370, in the new hold logic. Survivor 5 reads slot 8 of the return slots for subchannel 0, which only subchannel 1 requests ever take, so no input reaches it (by reading, with no proof); 0 and 8 are unreachable by the unit proofs `own_cache_fill` and `wr_path_line_read`, 14 is a write-buffer slot above the 45 that can ever be in use (specification, Write buffer), and 15 (`u_wbuf3.u_low`'s chip enable held on) only writes the holding register's line again into its own slot
+- the top's mutants: 25 of 30 over all modules on 60542e9, one short of 26. The `dram_rules` run now catches survivors 27 and 28 of the draw on 85b3370, in the new hold logic. Survivor 5 reads slot 8 of the return slots for subchannel 0, which only subchannel 1 requests ever take, so no input reaches it (by reading, with no proof); 0 and 8 are unreachable by the unit proofs `own_cache_fill` and `wr_path_line_read`, 14 is a write-buffer slot above the 45 that can ever be in use (specification, Write buffer), and 15 (`u_wbuf3.u_low`'s chip enable held on) only writes the holding register's line again into its own slot. No bench case can catch any of the five, so the bench stays at 25 on this draw
 - the top's slew after the tree (the SRAM clock drivers' inputs fed over about 210 um by each half's SRAM tap), the SRAM lead, and the M7 trunk rule, last judged on earlier RTL
 - both die-area goals, which the outline at 58% misses since `QUEUE_DEPTH` 5 (the present RTL adds about 4% of cell area to the partition)
 - flat timing on final databases of both levels, and the hand-off views on final databases
@@ -106,7 +106,7 @@ Weaknesses found and not mended:
 - An owner whose line has left the cache, which sends an `RDO`, is snooped, releases and has the `RDO` replay, has no bench case.
 - The bank and turnaround holds are registered, so a core `RD` that is already legal can leave one or two cycles after a hold starts.
 - The beats of a line do not always leave the partition in consecutive cycles (a write-back reading the return buffer, or no return credit, holds beat 1); Interface says only that they leave in order.
-- Earlier listed and still open: write-buffer slots 42 to 44 are not reached by any run, `RELEASE_RESERVE` never binds in the bench, the DRAM model does not flag a read overtaking a write, and the write-buffer slot count rests on pipeline constants.
+- Earlier listed and still open: write-buffer slots 43 and 44 are not reached by any run (the write-buffer fill takes slot 42 in every channel), `RELEASE_RESERVE` never binds in the bench, the DRAM model does not flag a read overtaking a write, and the write-buffer slot count rests on pipeline constants.
 
 ## Release
 
