@@ -33,11 +33,31 @@ proc pf_is_buffer {master} {
   return [regexp {^(BUF|HB|INV)} [$master getName]]
 }
 
+# A load that reaches only scan inputs, also through buffers that placement
+# repair put on the stitch
+proc pf_scan_load {iterm depth} {
+  if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
+  set inst [$iterm getInst]
+  if {$depth >= 3 || ![pf_is_buffer [$inst getMaster]]} { return 0 }
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal]} continue
+    set net [$out getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+    set loads [pf_input_loads $net]
+    if {![llength $loads]} { return 0 }
+    foreach load $loads {
+      if {![pf_scan_load $load [expr {$depth + 1}]]} { return 0 }
+    }
+    return 1
+  }
+  return 0
+}
+
 # Loads other than scan inputs, which follow the stitch and not the pin
 proc pf_data_loads {net} {
   set loads {}
   foreach iterm [pf_input_loads $net] {
-    if {[[$iterm getMTerm] getName] ne "SI"} { lappend loads $iterm }
+    if {![pf_scan_load $iterm 0]} { lappend loads $iterm }
   }
   return $loads
 }
@@ -76,7 +96,7 @@ foreach bterm [$pf_block getBTerms] {
 
   # Output: back through buffers to a flop that drives nothing else
   if {[$bterm getIoType] eq "OUTPUT"} {
-    for {set depth 0} {$depth < 4} {incr depth} {
+    for {set depth 0} {$depth < 6} {incr depth} {
       if {[llength [pf_data_loads $net]] != ([llength [$net getBTerms]] == 1 ? 0 : 1)} break
       set driver [pf_driver $net]
       if {$driver eq ""} break

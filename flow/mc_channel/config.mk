@@ -75,6 +75,9 @@ export READ_DATA_PIN_START = 22
 # wbf_data pins, three M5 tracks apart from this x (um)
 export WBF_PIN_START = 10.2
 export WBF_PIN_STEP_TRACKS = 3
+# ret_data pins, as many tracks apart, from this x (um): the wbf_data pins end
+# at 47.0 um
+export RET_PIN_START = 48
 export POST_GLOBAL_PLACE_TCL = $(CH_ROOT)/flow/common/report_place.tcl
 # Set so that the placer keeps the filler it had in mc_channel_grt_8 (3.5% of
 # the free core at 0.65) once the regions below take their share
@@ -94,6 +97,16 @@ export LINE_BUFFER_REGION = 0.54 28 50 188.4
 export LINE_BUFFER_DENSITY = 80
 export WBF_FLOP_REGION = 10 178.4 48 188.4
 export WBF_FLOP_DENSITY = 30
+# The band below the ret_data pins, where pin_flops.tcl puts their registers
+# (the top 10 um of the core in route run 17's floorplan)
+export RET_FLOP_REGION = 48 187.1 86 197.1
+export RET_FLOP_DENSITY = 30
+# The band above the DFI read-data pins, where the tree stage adds the input
+# hold cells. In route run 18 it went from 68 to 75% in global placement to
+# 86 to 99% by global routing, and the last full route kept one GCell of
+# overflow at its west end after 100 rounds.
+export DFI_READ_REGION = 14 0.54 70 8
+export DFI_READ_DENSITY = 50
 # The placer's congestion estimate stayed at 1.08 through 17 inflation rounds,
 # while global routing of the same placement had no overflow (M3 74%)
 export GPL_ROUTABILITY_DRIVEN = 0
@@ -104,10 +117,14 @@ export SKIP_REPORT_METRICS = 1
 # (1,260 flops and 1,896 buffers), global routing overflowed along the north
 # and south edges and did not converge in 30 rounds.
 export PRE_DETAIL_PLACE_TCL = $(CH_ROOT)/flow/common/pin_flops.tcl
-export PIN_FLOP_PORTS = wbf_data*
+# The read-return registers go to theirs too: left to placement in route
+# run 17, ret_tag[2] sat 170 um from its pin, and on its global route it
+# missed setup at SS by 165.4 ps, since the output budget leaves a quarter of
+# the period inside the partition.
+export PIN_FLOP_PORTS = wbf_data* ret_*
 # The flops and their buffers spread over 10 um of rows below their pins
 export PIN_FLOP_INSET = 10
-export PIN_FLOP_MIN = 256
+export PIN_FLOP_MIN = 531
 
 # CLOCK TREE
 # Port budgets count from the built tree, so timing repair waits for the hook,

@@ -71,8 +71,14 @@ for {set round 1} {$round <= 3} {incr round} {
 # route run 9 the first of them stopped with GRT-0116 after the full route had
 # ended without overflow. They may leave congestion, and this full route with
 # its overflow rounds gives the guides that detailed routing reads. It stops
-# the stage if overflow remains.
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+# the stage if overflow remains, after saving the database for a look at the
+# congestion. With 30 rounds, route run 18 kept six GCells of overflow by one
+# track each at the south-west corner, among the DFI data pins.
+if {[catch {global_route -congestion_iterations 100 \
+              -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt} message]} {
+  write_db $::env(RESULTS_DIR)/5_1_grt_congested.odb
+  error $message
+}
 
 # SETUP ON THE FINAL ROUTES
 # The full route takes new paths for nets that setup repair had judged on the

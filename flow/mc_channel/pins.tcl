@@ -8,7 +8,7 @@ foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} continue
   set name [$term getName]
   if {$name eq $::env(CH_CLOCK_PORT)} continue
-  if {[string match {wbf_data\[*} $name]} continue
+  if {[string match {wbf_data\[*} $name] || [string match {ret_data\[*} $name]} continue
   if {[string match dfi_rddata* $name]} {
     lappend read_data $name
     continue
@@ -55,6 +55,24 @@ for {set bit 0} {$bit < 256} {incr bit} {
     -location [list [expr {double($x) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
     -pin_size [list $width 0.084] -force_to_die_boundary
 }
+
+# READ RETURN DATA PINS
+# Left to the pin placer, the 256 ret_data pins went one track apart into
+# 12.2 um of the north edge (x 88.4 to 100.6 um in route run 17), far from the
+# line buffer that feeds them, and their registers were spread between the two
+# (209 of them over 30 um from their pins). They go here three tracks apart, in
+# bit order, east of the wbf_data pins, and pin_flops.tcl holds their registers
+# below them.
+set first [lsearch -bisect -integer $tracks [expr {round($::env(RET_PIN_START) * $dbu)}]]
+for {set bit 0} {$bit < 256} {incr bit} {
+  set x [lindex $tracks [expr {$first + 1 + $bit * $::env(WBF_PIN_STEP_TRACKS)}]]
+  place_pin -pin_name ret_data\[$bit\] -layer $::env(IO_PLACER_V) \
+    -location [list [expr {double($x) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+    -pin_size [list $width 0.084] -force_to_die_boundary
+}
+utl::info FLW 1173 [format "ret_data pins placed from x %.3f to %.3f um" \
+  [expr {double([lindex $tracks [expr {$first + 1}]]) / $dbu}] \
+  [expr {double([lindex $tracks [expr {$first + 1 + 255 * $::env(WBF_PIN_STEP_TRACKS)}]]) / $dbu}]]
 
 # READ DATA PINS
 # Left to the pin placer, the read-data pins went into the south-west corner,
