@@ -89,3 +89,5 @@ mc_channel_route_16_eco,mc_channel,6_final,-0.0384,-0.8167,-0.0103,0,0,24404,,f8
 mc_channel_grt_23,mc_channel,5_1_grt,0.0050,0.0,-0.0129,0,,,88273,3fd1462,synthesis to global routing on an empty build folder; tree without the double-spacing rule (-apply_ndr none); after the tree setup -0.1 ps hold -4.2 ps; 138 hold endpoints after global routing
 mc_channel_grt_24,mc_channel,5_1_grt,-0.0035,-0.0035,-0.0214,0,,,90678,16f4246,as run 23 with the return-slot holds for I/O writes; worst setup on output oev_addr[28]; 146 hold endpoints on the request port registers; superseded by the snoop credits before detailed routing
 mc_channel_route_17,mc_channel,5_1_grt,-0.1654,-0.3176,-0.0107,0,,25315,91864,85b3370,present RTL from synthesis on an empty build folder; tree without the double-spacing rule; after the tree setup -4.6 ps hold -3.0 ps; after global routing ten read-return outputs short (ret_tag[2] -165.4 ps through a 170 um wire from a register in the south half); detailed routing not started when recorded
+mc_channel_route_18,mc_channel,5_route,0.0038,0.0,-0.0236,0,0,25315,91864,4dae168,read-return registers at their pins and ret_data pins from x 48 um; DFI read-data band held to 50% in global placement; GRT figures; detailed route 0 violations after 8 passes in 20 min on 12 threads; final and ECO not ended when recorded
+thelxinoe_mc_grt_13,thelxinoe_mc,5_1_grt,-0.0043,-0.0137,-0.0038,0,,,,4dae168,synthesis to global routing on views of route run 18's global-route database; no overflow; setup -4.3 ps on 6 endpoints; hold -3.8 ps on 2 endpoints; not routed

@@ -1,0 +1,64 @@
+mc_channel route 18
+===================
+
+Route run 18 takes the partition of the present RTL (85b3370) from placement on, after the read-return outputs of route run 17 missed setup at SS by 165.4 ps on their global routes.
+``make ch-grt CH_CORES=8``, then ``make ch-route CH_CORES=12`` on the committed flow of 4dae168.
+
+Cause and fix
+-------------
+
+The read-return registers were left to placement, which put them next to the return slots in the south half, up to 170 um from their north-edge pins.
+With a quarter of the period inside the partition for a top-side output, the long wire belongs in front of the register, not behind it.
+
+- The pin-flop hook now takes ``ret_*`` as well as ``wbf_data*``. It follows the scan stitch through buffers that placement repair put on it, and output chains of up to six cells, so it finds all 274 return outputs and ``ret_credit`` (531 flops in all, against 499 on its first try).
+- The 256 ``ret_data`` pins, which the pin placer had packed one track apart into 12.2 um at x 88.4 to 100.6 um, are placed three tracks apart from x 48 um, east of the ``wbf_data`` pins, with a band below them held to 30% in global placement.
+
+The first global route of this placement ended with overflow in the south-west corner, among the DFI read-data pins.
+The band above those pins was at 68 to 75% after global placement and at 86 to 99% after the tree stage had added the input hold cells, and the last full route kept six GCells of overflow after 30 rounds and one after 100.
+That band (x 14 to 70 um, y up to 8 um) is now held to 50% in global placement, and the last full route runs 100 rounds and saves its database if overflow remains.
+A trial at 40% (variant ``dfi40``) gave setup +5.0 ps and hold -10.4 ps at global routing and was not taken further.
+
+Figures
+-------
+
+.. code-block:: none
+
+   [INFO FLW-1173] ret_data pins placed from x 48.012 to 84.732 um
+   [INFO FLW-1040] Pin flops: 531 flops (274 on outputs) and 899 buffers moved to their pins
+   Corner slow setup: worst -11.2 ps, total -22.3 ps, 3 endpoints       (after the tree)
+   Corner fast hold: worst -6.0 ps, total -227.5 ps, 99 endpoints       (after the tree)
+   Total          2594610       1488170           57.36%             0 /  0 /  0
+   Corner slow setup: worst 3.8 ps, total 0.0 ps, 0 endpoints           (after global routing)
+   Corner fast hold: worst -23.6 ps, total -1219.7 ps, 155 endpoints    (after global routing)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route run 17
+     - Route run 18
+   * - Setup at SS after global routing
+     - -165.4 ps (10 outputs)
+     - +3.8 ps
+   * - Hold at FF after global routing
+     - -10.7 ps (81 endpoints)
+     - -23.6 ps (155 endpoints, ``wbf_data`` and request port registers)
+   * - Global-route overflow
+     - 0
+     - 0
+   * - Detailed-route violations by pass
+     - not run
+     - 39,228, 7,441, 5,657, 257, 46, 6, 6, 0
+   * - Detailed route
+     - not run
+     - 20 minutes on 12 threads, 18.2 GB peak
+
+The detailed router ended clean after eight passes in 20 minutes, where route run 16, with the double-spacing rule on the tree's nets, still had violations after 16 passes and about three hours.
+The hold misses at FF lie on the port registers, which the ECO on the routed database mends.
+The picture in doc/images/mc_channel_route.png is this run's routed database (``flow/common/picture.tcl``).
+
+Not done
+--------
+
+The final stage and ECO (``make ch-eco``) were started on this database and had not ended when this was recorded, so the partition has no sign-off on the present RTL yet.
+The top's global routing on views of this run's global-route database (top run thelxinoe_mc_grt_13) ended without overflow at setup -4.3 ps (6 endpoints) and hold -3.8 ps (2 endpoints); it was not routed further.

@@ -8,7 +8,7 @@ The top, `thelxinoe_mc`, holds the four mesh-stop port pairs, the write buffers 
 
 ![Partition after detailed routing](doc/images/mc_channel_route.png)
 
-The pictures are the top after detailed routing in run thelxinoe_mc_route_4 and the partition after route run 16's ECO, both of earlier RTL, as the flow's final report draws them. The top shows the four partitions in the south row around the PLL keep-out, and the SRAM groups with the top's logic in the north band, with 2,282 router violations left after three passes along the north band's south edge and at the SRAMs' pin edges. The partition of route run 16 has no router violation left.
+The pictures are the top after detailed routing in run thelxinoe_mc_route_4, of earlier RTL, as the flow's final report draws it, and the partition of the present RTL after detailed routing in route run 18, drawn by `flow/common/picture.tcl` from its routed database. The top shows the four partitions in the south row around the PLL keep-out, and the SRAM groups with the top's logic in the north band, with 2,282 router violations left after three passes along the north band's south edge and at the SRAMs' pin edges. The partition of route run 18 has no router violation left.
 
 ## Status
 
@@ -31,7 +31,9 @@ The partition's tree is now built without the tree builder's double-spacing rule
 Layout on the new RTL:
 
 - Runs mc_channel_grt_23 (3fd1462) and mc_channel_grt_24 (16f4246) took the partition to global routing before the last two RTL changes: no overflow, setup -3.5 ps at SS on one output and hold -21.4 ps at FF on 146 endpoints (the request port registers) in run 24 (runs/mc_channel_grt_24.rst).
-- Route run 17 took the partition of the present RTL (85b3370) to global routing: no overflow, hold -10.7 ps at FF on 81 endpoints, but setup -165.4 ps at SS on ten read-return outputs (`ret_tag[2]` the worst), whose registers sit some 170 um from their pins on the north edge; after the tree the same outputs were short by 4.6 ps at most. Its detailed routing was started on 12 threads and had not finished a pass at this commit (runs/mc_channel_route_17.rst).
+- Route run 17 took the partition of the present RTL (85b3370) to global routing, where ten read-return outputs missed setup at SS by up to 165.4 ps, their registers some 170 um from their pins (runs/mc_channel_route_17.rst).
+- Route run 18 (flow of 4dae168) holds those registers at their pins, places the `ret_data` pins three tracks apart from x 48 um, and keeps room above the DFI read-data pins for the tree's input hold cells. After global routing: no overflow, setup +3.8 ps at SS, hold -23.6 ps at FF on 155 port registers. Detailed routing ended with no violations after eight passes in 20 minutes on 12 threads (runs/mc_channel_route_18.rst). Its final stage and ECO had not ended at this commit.
+- The top went to global routing on views of route run 18's global routes (run thelxinoe_mc_grt_13): no overflow, setup -4.3 ps at SS on 6 endpoints, hold -3.8 ps at FF on 2.
 - The top has not been laid out on the present RTL.
 
 Route run 16, on the RTL of f816803, is the last partition with a routed database: its ECO ended at 0 router violations, and sign-off on it read setup -38.4 ps at SS, output setup -4.7 ps, hold -10.3 ps at FF and 23 slew pins on one net, with routing, drc (52 windows), lvs and clocks passing (runs/mc_channel_route_16.rst). Route runs 9 to 16 and their trials are in runs/.
@@ -39,7 +41,7 @@ Route run 16, on the RTL of f816803, is the last partition with a routed databas
 Runs and commits behind the figures:
 
 - RTL and bench: `signoff run signoff/thelxinoe_mc.toml --only lock,design,bench,coverage,mutants -j 3` on 60542e9 (bench 17 of 17, coverage 99.9% of lines, mutants 25 of 30; SIGNOFF PARTIAL with mutants open) and on 85b3370 before the last mutant cases (23 of 30); `make formal` (three unit proofs), `make model-test` (66 tests) and `make model` (both Murphi models) on the same RTL; seed sweeps 1 to 10 of every run on 85b3370 and 1 to 20 on 16f4246, outside sign-off
-- partition layout: route run 17 (85b3370, synthesis to global routing); runs mc_channel_grt_23 (3fd1462) and mc_channel_grt_24 (16f4246); route run 16 (route run 15's global routes on 6d5bc03's flow, passes 0 to 42, the ECO on 121029a, report again on f816803); route run 8 (6acfda7), the last partition with a final database before it
+- partition layout: route run 18 (4dae168, placement to detailed routing); route run 17 (85b3370, synthesis to global routing); runs mc_channel_grt_23 (3fd1462) and mc_channel_grt_24 (16f4246); route run 16 (route run 15's global routes on 6d5bc03's flow, passes 0 to 42, the ECO on 121029a, report again on f816803); route run 8 (6acfda7), the last partition with a final database before it
 - top layout: run thelxinoe_mc_grt_12 (f816803, synthesis to global routing on route run 16's ECO views); run thelxinoe_mc_grt_11 (aba05e1); route run 4 (6acfda7), the last routed top
 - partition sign-off: `signoff run signoff/mc_channel.toml -j 4` on f816803 (route run 16's ECO database); `signoff run signoff/mc_channel.toml --record -j 4` on 6028c52 (route run 7)
 - top sign-off: `signoff run signoff/thelxinoe_mc.toml --record -j 8` on 6ba2ef5 (route run 3); on 6acfda7 (route run 4) stopped with the machine after 14 checks
@@ -47,13 +49,13 @@ Runs and commits behind the figures:
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, partition | positive | present RTL: -165.4 ps on global routes (ten read-return outputs); RTL of f816803: -38.4 ps at SS in sign-off after the ECO (104 endpoints), output setup -4.7 ps | route run 17 (flow's own timing); sign-off on route run 16's ECO database |
-| Hold at FF, partition | positive | present RTL: -10.7 ps on global routes (81 endpoints); RTL of f816803: -10.3 ps at FF in both modes in sign-off (13 endpoints) | route run 17 (flow's own timing); sign-off on route run 16's ECO database |
+| Setup at SS, partition | positive | present RTL: +3.8 ps on global routes (route run 18; route run 17 had -165.4 ps on ten read-return outputs); RTL of f816803: -38.4 ps at SS in sign-off after the ECO (104 endpoints), output setup -4.7 ps | route run 18 (flow's own timing); sign-off on route run 16's ECO database |
+| Hold at FF, partition | positive | present RTL: -23.6 ps on global routes (155 port registers, for the ECO); RTL of f816803: -10.3 ps at FF in both modes in sign-off (13 endpoints) | route run 18 (flow's own timing); sign-off on route run 16's ECO database |
 | Slew, partition | 320 ps | not measured on the present RTL; RTL of f816803: 23 pins over in every corner (worst 364 ps at SS), all far loads of one 40-load net | sign-off on route run 16's ECO database |
 | Setup at SS, top | positive | not measured on the present RTL; +4.3 ps on global routes on the RTL of f816803 | run thelxinoe_mc_grt_12 (flow's own timing) |
 | Hold, top | positive | not measured on the present RTL; func -1.9 ps at FF on global routes on the RTL of f816803; shift -33.3 ps at SS on an earlier trial's global routes | runs thelxinoe_mc_grt_12 and thelxinoe_mc_grt_6 (flow's own timing) |
 | Router violations | none | not routed on the present RTL; partition 0 after the ECO's stepped route on the RTL of f816803, where sign-off's routing, drc (52 windows) and lvs pass | run mc_channel_route_16 |
-| Global-route overflow | none | partition 0 on the present RTL (route run 17) and in runs 23 and 24; top 0 on the RTL of f816803 | route run 17, runs mc_channel_grt_24, thelxinoe_mc_grt_12 |
+| Global-route overflow | none | partition 0 on the present RTL (route runs 17 and 18); top 0 on the present RTL (run thelxinoe_mc_grt_13) | route run 18, run thelxinoe_mc_grt_13 |
 | `mc_clk` insertion delay | at most 600 ps | 543.0 ps at SS, 368.6 ps at FF | `make top-clock`, route runs 4 and 7 |
 | Skew within a partition | 80 ps | 51.6 ps at SS, 47.5 ps at FF | `make top-clock`, route runs 4 and 7 |
 | Skew across the hierarchy | 100 ps | 68.8 ps at SS, 57.0 ps at FF | `make top-clock`, route runs 4 and 7 |
@@ -89,7 +91,7 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
-- the layout of the present RTL at both levels: the read-return outputs of route run 17 (setup -165.4 ps on global routes), its detailed route, final stage, ECO and sign-off, and the top's layout, ECO and sign-off on its views. The partition's router convergence without the double-spacing rule in the tree is not measured yet
+- the layout of the present RTL at both levels: the partition's final stage, ECO (hold -23.6 ps at FF on global routes) and sign-off on route run 18's routed database, and the top's detailed routing, ECO and sign-off on the partition's final views
 - the partition's routed slack and slew, last measured on the RTL of f816803 (setup -38.4 ps, output setup -4.7 ps, hold -10.3 ps, 23 slew pins on one net); the run record check fails until a run with `--record` writes runs/signoff.csv again
 - the top's mutants: 25 of 30 over all modules on 60542e9, one short of 26. The `dram_rules` run now catches survivors 27 and 28 of the draw on 85b3370, in the new hold logic. Survivor 5 reads slot 8 of the return slots for subchannel 0, which only subchannel 1 requests ever take, so no input reaches it (by reading, with no proof); 0 and 8 are unreachable by the unit proofs `own_cache_fill` and `wr_path_line_read`, 14 is a write-buffer slot above the 45 that can ever be in use (specification, Write buffer), and 15 (`u_wbuf3.u_low`'s chip enable held on) only writes the holding register's line again into its own slot. No bench case can catch any of the five, so the bench stays at 25 on this draw
 - the top's slew after the tree (the SRAM clock drivers' inputs fed over about 210 um by each half's SRAM tap), the SRAM lead, and the M7 trunk rule, last judged on earlier RTL
