@@ -324,6 +324,9 @@ utl::info FLW 1069 "Non-default rule taken off $ndr_nets clock nets"
 # its wire too, and the router runs again. With ROUTE_STEPS set, the passes
 # are stepped instead (route_steps.tcl).
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty ECO_ROUTE_STEPS]} {
+  set ::env(ROUTE_STEPS) $::env(ECO_ROUTE_STEPS)
+}
 if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 }
