@@ -57,8 +57,23 @@ The detailed router ended clean after eight passes in 20 minutes, where route ru
 The hold misses at FF lie on the port registers, which the ECO on the routed database mends.
 The picture in doc/images/mc_channel_route.png is this run's routed database (``flow/common/picture.tcl``).
 
+Final stage and ECO
+-------------------
+
+The final stage's report on extracted parasitics reads setup -57.1 ps at SS on 108 endpoints (``u_txn_queues.addr[9][12]`` into ``u_txn_handler.issue_addr[4]``, and ``u_rd_path.snoop_room`` into ``u_txn_queues.stale``) and hold -17.9 ps at FF on 80.
+The ECO mended all of it on estimates, with 262 cells added and 56 removed:
+
+.. code-block:: none
+
+   [INFO FLW-1060] ECO before: setup at slow -57.1 ps (125 endpoints short), hold at fast -13.9 ps (55 endpoints short), ...
+   [INFO FLW-1060] ECO after: setup at slow 5.1 ps (0 endpoints short), hold at fast 0.0 ps (0 endpoints short), ...
+
+Its stepped route of the 727 changed nets did not converge in the eight steps of ``ROUTE_STEPS``: 9,505 violations after the incremental step, then 6,830, 3,578, 3,476, 3,471 and 3,465 from the fifth step on, all at the first costs.
+They are 1,813 shorts, 1,088 end-of-line keep-outs and some 560 spacing markers, most of them in x 80 to 120 um and y 80 to 110 um.
+That database was discarded. The ECO now runs 28 steps (``ECO_ROUTE_STEPS``), through four doublings of the costs, and was started again on ad2bad3.
+
 Not done
 --------
 
-The final stage and ECO (``make ch-eco``) were started on this database and had not ended when this was recorded, so the partition has no sign-off on the present RTL yet.
+The second ECO had not ended when this was recorded, so the partition has no sign-off on the present RTL yet.
 The top's global routing on views of this run's global-route database (top run thelxinoe_mc_grt_13) ended without overflow at setup -4.3 ps (6 endpoints) and hold -3.8 ps (2 endpoints); it was not routed further.
