@@ -70,10 +70,13 @@ The ECO mended all of it on estimates, with 262 cells added and 56 removed:
 
 Its stepped route of the 727 changed nets did not converge in the eight steps of ``ROUTE_STEPS``: 9,505 violations after the incremental step, then 6,830, 3,578, 3,476, 3,471 and 3,465 from the fifth step on, all at the first costs.
 They are 1,813 shorts, 1,088 end-of-line keep-outs and some 560 spacing markers, most of them in x 80 to 120 um and y 80 to 110 um.
-That database was discarded. The ECO now runs 28 steps (``ECO_ROUTE_STEPS``), through four doublings of the costs, and was started again on ad2bad3.
+That database was discarded, and the ECO was run again on ad2bad3 with 28 steps (``ECO_ROUTE_STEPS``), through four doublings of the costs.
+It gave the same 9,505 violations after the incremental step and held at 3,465 from the fifth step to the twenty-eighth, so higher costs do not move them.
+A count that no step changes points to shapes that the router does not rip up round its markers, such as wires it keeps from the routed database or the ECO's cells placed on them; the markers have not been read against the ECO's cells yet.
 
 Not done
 --------
 
-The second ECO had not ended when this was recorded, so the partition has no sign-off on the present RTL yet.
+The partition has no ECO database without router violations and no sign-off on the present RTL.
+Next: read where the 3,465 markers lie against the cells the ECO added and the wires it kept, and route the ECO's changes so that those shapes can move.
 The top's global routing on views of this run's global-route database (top run thelxinoe_mc_grt_13) ended without overflow at setup -4.3 ps (6 endpoints) and hold -3.8 ps (2 endpoints); it was not routed further.

@@ -193,5 +193,6 @@ export POST_FINAL_REPORT_TCL = $(CH_ROOT)/flow/mc_channel/final.tcl
 export ECO_ROUTE_END_ITERATION ?=
 # Stepped route of the ECO. On route run 18 the eight steps of ROUTE_STEPS
 # left 9,505, 6,830, 3,578 and then 3,465 violations from the fifth step on,
-# all at the first cost, so the ECO runs on through four doublings of it.
+# all at the first cost. Through four doublings of it (28 steps) the count
+# stayed at 3,465.
 export ECO_ROUTE_STEPS ?= 28

@@ -32,7 +32,7 @@ Layout on the new RTL:
 
 - Runs mc_channel_grt_23 (3fd1462) and mc_channel_grt_24 (16f4246) took the partition to global routing before the last two RTL changes: no overflow, setup -3.5 ps at SS on one output and hold -21.4 ps at FF on 146 endpoints (the request port registers) in run 24 (runs/mc_channel_grt_24.rst).
 - Route run 17 took the partition of the present RTL (85b3370) to global routing, where ten read-return outputs missed setup at SS by up to 165.4 ps, their registers some 170 um from their pins (runs/mc_channel_route_17.rst).
-- Route run 18 (flow of 4dae168) holds those registers at their pins, places the `ret_data` pins three tracks apart from x 48 um, and keeps room above the DFI read-data pins for the tree's input hold cells. After global routing: no overflow, setup +3.8 ps at SS, hold -23.6 ps at FF on 155 port registers. Detailed routing ended with no violations after eight passes in 20 minutes on 12 threads (runs/mc_channel_route_18.rst). On extracted parasitics its final stage reads setup -57.1 ps at SS (108 endpoints) and hold -17.9 ps at FF (80). The ECO mended both on estimates, but its stepped route stalled at 3,465 router violations after eight steps, so it now runs 28 (`ECO_ROUTE_STEPS`); that ECO had not ended at this commit.
+- Route run 18 (flow of 4dae168) holds those registers at their pins, places the `ret_data` pins three tracks apart from x 48 um, and keeps room above the DFI read-data pins for the tree's input hold cells. After global routing: no overflow, setup +3.8 ps at SS, hold -23.6 ps at FF on 155 port registers. Detailed routing ended with no violations after eight passes in 20 minutes on 12 threads (runs/mc_channel_route_18.rst). On extracted parasitics its final stage reads setup -57.1 ps at SS (108 endpoints) and hold -17.9 ps at FF (80). The ECO mended both on estimates, but its stepped route stalls at 3,465 router violations, after eight steps and again after 28 (`ECO_ROUTE_STEPS`), so the partition has no clean ECO database yet (runs/mc_channel_route_18.rst).
 - The top went to global routing on views of route run 18's global routes (run thelxinoe_mc_grt_13): no overflow, setup -4.3 ps at SS on 6 endpoints, hold -3.8 ps at FF on 2.
 - The top has not been laid out on the present RTL.
 
