@@ -1202,8 +1202,8 @@ An ``RDO`` that the agent sent ahead of its ``REL`` of the line and that returns
 An agent must answer every snoop, directed or broadcast, for a line it owns by releasing that line, and it ignores a snoop for a line it does not own.
 A snoop can reach an agent after that agent has released the line, but never before the read data of the ``RDO`` that made the agent the owner.
 The port holds a snoop until every read beat that waited in the top when the snoop arrived has been taken, so a mesh that holds ``rdat_ready`` low also holds back snoops.
-The mesh may hold ``snp_ready`` low, for example until an agent has the data of its ``RDO``, because read beats, release writes and replays never wait on a snoop.
-Holding snoops back delays only the snoops and the requests parked behind them, and a park on a broadcast snoop counts that wait toward ``PARK_TIMEOUT``.
+The mesh may hold a snoop until read data that left the port ahead of it has reached its agent, and must not otherwise make ``snp_ready`` wait on a request to the controller, since newer requests to the snooped line, and new reads once parked requests fill the return slots of a subchannel, wait on the parked request.
+A park on a broadcast snoop counts a held snoop's wait toward ``PARK_TIMEOUT``.
 Note that parked requests keep their return slots, so while they fill the eight slots of a subchannel, new reads on that subchannel wait for a release or a park time-out.
 Every snoop must still be taken in the end, since a park on a directed snoop ends only with a release.
 A snoop that has not left the partition when a release of its line is written is not sent.

@@ -101,7 +101,7 @@ Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
 Weaknesses found and not mended:
 
-- With snoops held by the mesh, parked requests keep their return slots, so once all eight slots of a subchannel are parked new reads of that subchannel wait for a release or a park time-out. A mesh that holds an agent's snoops until that agent's read data arrives could then deadlock. Interface states what the mesh may do with `snp_ready`.
+- Parked requests keep their return slots, so once all eight slots of a subchannel are parked, new reads of that subchannel wait for a release or a park time-out. A mesh that made `snp_ready` wait on a request to the controller could then deadlock, so Interface, section Ownership, allows the mesh to hold a snoop only until read data that left the port ahead of it has reached its agent.
 - Only one bank is held per subchannel for releases and I/O writes (a release's first, then the offered slot's, then the lowest slot's), so with two I/O writes waiting for `PREpb` on different banks of one subchannel one of them is not protected.
 - A fifth owed refresh that falls due while a controller update's request is already high, or during a PHY update, waits for that handshake (2 to 10 cycles past the bound in a probe); Interface says the bound moves out by the cycles held.
 - The Murphi models do not model an owner's `RDO` racing its own release, snoops against read data, or the dropped-snoop rule; the documents say what they leave out.
