@@ -140,10 +140,12 @@ module txn_handler #(
   logic [1:0]  hold_rtw;
   logic [1:0]  hold_pre;
   logic [1:0]  hold_pre_io;       // held for an I/O write, so I/O requests pass
+  logic [1:0]  hold_pre_core;     // held for a core write, so waited-on writes pass
   logic [4:0]  hold_pre_bank [2];
   logic [1:0]  hold_rtw_d;
   logic [1:0]  hold_pre_d;
   logic [1:0]  hold_pre_io_d;
+  logic [1:0]  hold_pre_core_d;
   logic [4:0]  hold_pre_bank_d [2];
 
   function automatic logic [3:0] next_command(input logic park, input logic read,
@@ -187,6 +189,7 @@ module txn_handler #(
       logic       legal;
       logic [1:0] cls;
       logic       core;
+      logic       wanted;
       sc   = entry_addr_array[i][0];
       bank = {sc, entry_addr_array[i][12:11], entry_addr_array[i][3:1]};
       cls  = 2'(i / QD);
@@ -201,10 +204,12 @@ module txn_handler #(
 
       // keep a waiting write or PREpb from being pushed back
       core = cls == 2'd0 || cls == 2'd2;
+      wanted = cls == 2'd2 && write_wanted[i % QD];
       if (cmd_d[i] == CMD_RD && (release_waiting[sc] || (hold_rtw[sc] && core)))
         legal = 1'b0;
       if ((cmd_d[i] == CMD_RD || cmd_d[i] == CMD_WR) && hold_pre[sc] &&
-          hold_pre_bank[sc] == bank[4:0] && (core || (cls == 2'd1 && !hold_pre_io[sc])))
+          hold_pre_bank[sc] == bank[4:0] && !(wanted && hold_pre_core[sc]) &&
+          (core || (cls == 2'd1 && !hold_pre_io[sc])))
         legal = 1'b0;
 
       ready_d[i] = entry_valid[i] && entry_eligible[i] && legal && run &&
@@ -237,21 +242,48 @@ module txn_handler #(
   end
 
   // Only one bank is held per subchannel. The steps below run from the lowest class
-  // up, so a release's bank takes the hold from an I/O write's.
+  // up, so a release's bank takes the hold from an I/O write's, and an I/O write's
+  // from a core write's.
   always_comb begin
     hold_rtw_d         = '0;
     hold_pre_d         = '0;
     hold_pre_io_d      = '0;
+    hold_pre_core_d    = '0;
     hold_pre_bank_d[0] = '0;
     hold_pre_bank_d[1] = '0;
 
-    // core writes that a request waits on
+    // core writes that a request waits on, probe reads included
     for (int i = 3 * QD - 1; i >= 2 * QD; i--) begin
-      logic sc;
-      sc = entry_addr_array[i][0];
-      if (drain && write_wanted[i - 2 * QD] && entry_valid[i] && entry_eligible[i] &&
-          !entry_park[i] && !entry_read[i] && entry_hit[i] && rtw_wait[sc] && event_room)
+      logic       sc;
+      logic [5:0] bank;
+      logic       waited;
+      sc     = entry_addr_array[i][0];
+      bank   = {sc, entry_addr_array[i][12:11], entry_addr_array[i][3:1]};
+      waited = drain && write_wanted[i - 2 * QD] && entry_valid[i] && entry_eligible[i] &&
+               !entry_park[i];
+      if (waited && !entry_read[i] && entry_hit[i] && rtw_wait[sc] && event_room)
         hold_rtw_d[sc] = 1'b1;
+      if (waited && entry_open[i] && !entry_hit[i] && !pre_ok[bank]) begin
+        hold_pre_d[sc]      = 1'b1;
+        hold_pre_io_d[sc]   = 1'b1;
+        hold_pre_core_d[sc] = 1'b1;
+        hold_pre_bank_d[sc] = bank[4:0];
+      end
+    end
+
+    // waited-on core writes in return slots
+    for (int t = RETURN_LINES - 1; t >= 0; t--) begin
+      logic       sc;
+      logic [5:0] bank;
+      sc   = slot_line_array[t][0];
+      bank = {sc, slot_line_array[t][12:11], slot_line_array[t][3:1]};
+      if (slot_write[t] && !slot_io[t] && slot_wanted[t] && slot_open[t] && !slot_hit[t] &&
+          !pre_ok[bank]) begin
+        hold_pre_d[sc]      = 1'b1;
+        hold_pre_io_d[sc]   = 1'b1;
+        hold_pre_core_d[sc] = 1'b1;
+        hold_pre_bank_d[sc] = bank[4:0];
+      end
     end
 
     // I/O writes, probe reads included
@@ -267,6 +299,7 @@ module txn_handler #(
       if (waiting && entry_open[i] && !entry_hit[i] && !pre_ok[bank]) begin
         hold_pre_d[sc]      = 1'b1;
         hold_pre_io_d[sc]   = 1'b1;
+        hold_pre_core_d[sc] = 1'b0;
         hold_pre_bank_d[sc] = bank[4:0];
       end
     end
@@ -282,6 +315,7 @@ module txn_handler #(
       if (slot_io_write[t] && slot_open[t] && !slot_hit[t] && !pre_ok[bank]) begin
         hold_pre_d[sc]      = 1'b1;
         hold_pre_io_d[sc]   = 1'b1;
+        hold_pre_core_d[sc] = 1'b0;
         hold_pre_bank_d[sc] = bank[4:0];
       end
     end
@@ -295,6 +329,7 @@ module txn_handler #(
       if (slot_cmd_valid[s] && io && slot_cmd_open[s] && !slot_cmd_hit[s] && !pre_ok[bank]) begin
         hold_pre_d[s]      = 1'b1;
         hold_pre_io_d[s]   = 1'b1;
+        hold_pre_core_d[s] = 1'b0;
         hold_pre_bank_d[s] = bank[4:0];
       end
     end
@@ -308,6 +343,7 @@ module txn_handler #(
       if (entry_valid[i] && entry_eligible[i] && entry_open[i] && !entry_hit[i] && !pre_ok[bank]) begin
         hold_pre_d[sc]      = 1'b1;
         hold_pre_io_d[sc]   = 1'b0;
+        hold_pre_core_d[sc] = 1'b0;
         hold_pre_bank_d[sc] = bank[4:0];
       end
     end
@@ -320,12 +356,14 @@ module txn_handler #(
       hold_rtw         <= '0;
       hold_pre         <= '0;
       hold_pre_io      <= '0;
+      hold_pre_core    <= '0;
     end else begin
       entry_ready      <= ready_d;
       slot_ready       <= slot_ready_d;
       hold_rtw         <= hold_rtw_d;
       hold_pre         <= hold_pre_d;
       hold_pre_io      <= hold_pre_io_d;
+      hold_pre_core    <= hold_pre_core_d;
     end
   end
 
