@@ -119,6 +119,8 @@ ch-clean:
 # GDS steps write that variant's 6_final files. The stock rules for the fill
 # database would rebuild the variant from synthesis, so only the do- steps
 # run, and only when the ECO's database is newer than the variant's GDS.
+# An ECO whose route stops on a pin without access point lists the pin's net
+# and runs again from the start (eco.tcl, DETAILED ROUTE).
 CH_ECO_VARIANT ?= eco
 CH_ECO_RESULTS = $(CH_WORK)/results/asap7/mc_channel/$(CH_ECO_VARIANT)
 CH_ECO_LOGS = $(CH_WORK)/logs/asap7/mc_channel/$(CH_ECO_VARIANT)
@@ -130,7 +132,12 @@ ch-eco: ch-final
 	$(call ch_stamp,eco,$(CH_ECO_INPUTS),eco,END)
 	@if [ ! -f $(CH_ECO_RESULTS)/6_1_fill.odb ] || \
 	    [ $(CH_RESULTS)/6_final.odb -nt $(CH_ECO_RESULTS)/6_1_fill.odb ]; then \
-	  $(CH_ECO_MAKE) RUN_SCRIPT=$(CH_HERE)/flow/mc_channel/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run; \
+	  rm -f $(CH_ECO_RESULTS)/6_0_eco_access.txt; \
+	  for attempt in 1 2 3 4; do \
+	    $(CH_ECO_MAKE) RUN_SCRIPT=$(CH_HERE)/flow/mc_channel/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && break; \
+	    grep -q "FLW-1182" $(CH_ECO_LOGS)/6_0_eco.log && [ $$attempt -lt 4 ] || exit 1; \
+	    cp $(CH_ECO_LOGS)/6_0_eco.log $(CH_ECO_LOGS)/6_0_eco_try$$attempt.log; \
+	  done; \
 	fi
 	@test -f $(CH_ECO_RESULTS)/6_1_fill.odb || { echo "mc_channel: the ECO wrote no fill database"; exit 1; }
 	@if [ ! -f $(CH_ECO_RESULTS)/6_final.gds ] || \

@@ -207,8 +207,13 @@ top-eco: top-final
 	    [ $(TOP_ECO_ODB) -nt $(TOP_ECO_RESULTS)/6_1_fill.odb ]; then \
 	  $(call top_timing,shift,$(TOP_ECO_ODB),6_0_shift_before,$(TOP_ECO_SHIFT_HOLD)) && \
 	  $(call top_timing,func,$(TOP_ECO_ODB),6_0_func_before) && \
-	  $(TOP_ECO_MAKE) RUN_SCRIPT=$(TOP_HERE)/flow/thelxinoe_mc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    TOP_ECO_ODB=$(TOP_ECO_ODB) TOP_ECO_SHIFT_HOLD=$(TOP_ECO_SHIFT_HOLD) run && \
+	  rm -f $(TOP_ECO_RESULTS)/6_0_eco_access.txt && \
+	  for attempt in 1 2 3 4; do \
+	    $(TOP_ECO_MAKE) RUN_SCRIPT=$(TOP_HERE)/flow/thelxinoe_mc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	      TOP_ECO_ODB=$(TOP_ECO_ODB) TOP_ECO_SHIFT_HOLD=$(TOP_ECO_SHIFT_HOLD) run && break; \
+	    grep -q "FLW-1185" $(TOP_ECO_LOGS)/6_0_eco.log && [ $$attempt -lt 4 ] || exit 1; \
+	    cp $(TOP_ECO_LOGS)/6_0_eco.log $(TOP_ECO_LOGS)/6_0_eco_try$$attempt.log; \
+	  done && \
 	  $(call top_timing,shift,$(TOP_ECO_RESULTS)/6_0_eco_grt.odb,6_0_shift_grt) && \
 	  $(call top_timing,func,$(TOP_ECO_RESULTS)/6_0_eco_grt.odb,6_0_func_grt); \
 	fi

@@ -320,9 +320,26 @@ utl::info FLW 1069 "Non-default rule taken off $ndr_nets clock nets"
 # DETAILED ROUTE
 # On a routed database the router keeps the existing wires through its first
 # passes and routes only the nets without one. It can still stop with DRT-1231
-# on a pin of a net that kept its wire, next to a new cell: that net loses
-# its wire too, and the router runs again. With ROUTE_STEPS set, the passes
-# are stepped instead (route_steps.tcl).
+# on a pin of a net that kept its wire, next to a new cell. The wires that it
+# laid before the stop stay in the database, and a second route in the same
+# session never cleared them: on route run 18 the first try stopped at 70% of
+# its first pass with 3,465 violations, and the second held exactly those
+# 3,465 through 28 steps. The net of such a pin is therefore written to a
+# list, and the ECO runs again from the start (make ch-eco does so), taking
+# the wires of the listed nets off before it routes.
+set access_file $::env(RESULTS_DIR)/6_0_eco_access.txt
+if {[file exists $access_file]} {
+  set stream [open $access_file]
+  set names [split [string trim [read $stream]] "\n"]
+  close $stream
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 1180 "Net $name of $access_file is not in the design" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  utl::info FLW 1181 "Wires taken off [llength $names] nets whose pins had no access point before"
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty ECO_ROUTE_STEPS]} {
   set ::env(ROUTE_STEPS) $::env(ECO_ROUTE_STEPS)
@@ -330,27 +347,28 @@ if {[env_var_exists_and_non_empty ECO_ROUTE_STEPS]} {
 if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 }
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  if {[env_var_exists_and_non_empty ROUTE_STEPS]} {
-    set failed [catch {
-      detailed_route -single_step_dr {*}$route_args
-      source $::env(ROUTE_STEPS_TCL)
-    } message]
-  } else {
-    set failed [catch {detailed_route {*}$route_args} message]
-  }
-  set text [utl::teeStringEnd]
+utl::teeStringBegin
+if {[env_var_exists_and_non_empty ROUTE_STEPS]} {
+  set failed [catch {
+    detailed_route -single_step_dr {*}$route_args
+    source $::env(ROUTE_STEPS_TCL)
+  } message]
+} else {
+  set failed [catch {detailed_route {*}$route_args} message]
+}
+set text [utl::teeStringEnd]
+if {$failed} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {!$failed} break
-  if {$attempt == 3 || ![llength $pins]} { error $message }
+  if {![llength $pins]} { error $message }
+  set stream [open $access_file a]
   foreach {match name} $pins {
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
-    set net [$iterm getNet]
-    utl::info FLW 1065 "Pin $name without access point: net [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts $stream [[$iterm getNet] getName]
+    utl::info FLW 1065 "Pin $name without access point: net [[$iterm getNet] getName] listed"
   }
+  close $stream
+  utl::error FLW 1182 "Detailed route stopped on pins without access point; run the ECO again"
 }
 
 # Scan chain order, which the final report follows chain by chain

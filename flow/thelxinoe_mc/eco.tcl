@@ -417,32 +417,50 @@ if {$::env(SKIP_DETAILED_ROUTE)} {
 # DETAILED ROUTE
 # On a routed database the router keeps the existing wires through its first
 # passes and routes only the nets without one. It can still stop with DRT-1231
-# on a pin of a net that kept its wire, next to a new cell: that net loses
-# its wire too, and the router runs again. With ROUTE_STEPS set, the passes
-# are stepped instead (route_steps.tcl).
+# on a pin of a net that kept its wire, next to a new cell. The wires that it
+# laid before the stop stay in the database, and a second route in the same
+# session never cleared them (the partition's route run 18 held 3,465
+# violations through 28 steps). The net of such a pin is therefore written to
+# a list, and the ECO runs again from the start (make top-eco does so), taking
+# the wires of the listed nets off before it routes. With ROUTE_STEPS set, the
+# passes are stepped (route_steps.tcl).
+set access_file $::env(RESULTS_DIR)/6_0_eco_access.txt
+if {[file exists $access_file]} {
+  set stream [open $access_file]
+  set names [split [string trim [read $stream]] "\n"]
+  close $stream
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 1183 "Net $name of $access_file is not in the design" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  utl::info FLW 1184 "Wires taken off [llength $names] nets whose pins had no access point before"
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  if {[env_var_exists_and_non_empty ROUTE_STEPS]} {
-    set failed [catch {
-      detailed_route -single_step_dr {*}$route_args
-      source $::env(ROUTE_STEPS_TCL)
-    } message]
-  } else {
-    set failed [catch {detailed_route {*}$route_args} message]
-  }
-  set text [utl::teeStringEnd]
+utl::teeStringBegin
+if {[env_var_exists_and_non_empty ROUTE_STEPS]} {
+  set failed [catch {
+    detailed_route -single_step_dr {*}$route_args
+    source $::env(ROUTE_STEPS_TCL)
+  } message]
+} else {
+  set failed [catch {detailed_route {*}$route_args} message]
+}
+set text [utl::teeStringEnd]
+if {$failed} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {!$failed} break
-  if {$attempt == 3 || ![llength $pins]} { error $message }
+  if {![llength $pins]} { error $message }
+  set stream [open $access_file a]
   foreach {match name} $pins {
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
-    set net [$iterm getNet]
-    utl::info FLW 1080 "Pin $name without access point: net [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts $stream [[$iterm getNet] getName]
+    utl::info FLW 1080 "Pin $name without access point: net [[$iterm getNet] getName] listed"
   }
+  close $stream
+  utl::error FLW 1185 "Detailed route stopped on pins without access point; run the ECO again"
 }
 
 # FILL
