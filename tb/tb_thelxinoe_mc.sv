@@ -1020,9 +1020,139 @@ module tb_thelxinoe_mc;
     endcase
   endtask
 
+  // Row A of bank 0 in group 0 of subchannel 0 takes a stream of core reads T_CCD_L apart,
+  // closer than T_RTP. A core write to line W in row A + 1 sits among them, and a read of W
+  // then starts draining. Row A reads skip the columns that share W's ownership-cache set, so
+  // their installs cannot evict W and the write goes without a probe.
+  function automatic bit [28:0] row_a_line(int k);
+    return {16'd5000, 2'd0, 7'(k + k / 15), 3'd0, 1'b0};
+  endfunction
+
+  // Draining starts once the read of W reaches its queue, no later than a lone row hit takes
+  // from acceptance to its RD. From then on no core request may be given RD to the bank, so
+  // W's PREpb is legal T_RTP after that cycle, or T_RAS after the ACT of row A if that is
+  // later. Its ACT follows after T_RP and its WR after T_RCD. Readiness is registered, so each
+  // of the three may come COMMAND_LAG cycles after its timing allows. The read of W then
+  // follows the WR by T_WTR and COMMAND_LAG.
+  localparam int COMMAND_LAG = 3;
+
+  task automatic drain_write_closed_row(int c);
+    bit [28:0] written = {16'd5001, 2'd0, 7'd15, 3'd0, 1'b0};
+    request_t  lone_read;
+    request_t  write;
+    request_t  urgent_read;
+    longint    case_start;
+    longint    lone_hit;
+    longint    accepted;
+    longint    drain_start;
+    longint    opened = -1;
+    longint    precharge_legal;
+    longint    precharge;
+    longint    probe;
+    longint    issued;
+    longint    write_bound;
+    longint    read_issued;
+    longint    read_bound;
+    longint    held_until;
+    int        passed = 0;
+    longint    first_passed;
+
+    // cache W unowned, then open row A
+    send(c, OP_RD, written, 2);
+    wait_empty(c, 1000);
+    send(c, OP_RD, row_a_line(60), 1);
+    wait_empty(c, 1000);
+
+    // a lone row hit
+    lone_read = make_request(c, OP_RD, row_a_line(61), 3);
+    req_queue[c].push_back(lone_read);
+    wait_accepted(c, lone_read, 200);
+    accepted = read_accepted_at(c, lone_read);
+    wait_empty(c, 1000);
+    lone_hit = first_access(c, "RD", lone_read.addr, accepted) - accepted;
+    if (accepted < 0 || lone_hit < 0) begin
+      fail($sformatf("ch%0d no RD for the lone row hit addr=0x%07h", c, lone_read.addr));
+      return;
+    end
+
+    // write and read of W among row A reads
+    case_start = cycle;
+    for (int k = 0; k < 8; k++)
+      send(c, OP_RD, row_a_line(k), 6'(1 + k));
+    write = make_request(c, OP_WR, written, 30);
+    req_queue[c].push_back(write);
+    for (int k = 8; k < 20; k++)
+      send(c, OP_RD, row_a_line(k), 6'(1 + k % 8));
+    urgent_read = make_request(c, OP_RD, written, 31);
+    req_queue[c].push_back(urgent_read);
+    for (int k = 20; k < 60; k++)
+      send(c, OP_RD, row_a_line(k), 6'(1 + k % 8));
+    wait_accepted(c, urgent_read, 1000);
+    accepted = read_accepted_at(c, urgent_read);
+    wait_empty(c, 3000);
+
+    issued = first_access(c, "WR", written, accepted);
+    if (accepted < 0 || issued < 0) begin
+      fail($sformatf("ch%0d no WR for the core write addr=0x%07h", c, written));
+      return;
+    end
+    probe = first_access(c, "RD", written, case_start);
+    if (probe >= 0 && probe < issued)
+      fail($sformatf("bench: ch%0d core write addr=0x%07h probed its line at cycle %0d, so W was not cached unowned",
+                     c, written, probe));
+
+    // bounds from the start of draining
+    drain_start = accepted + lone_hit;
+    foreach (dram_log[c][i])
+      if (dram_log[c][i].at < drain_start && dram_log[c][i].name == "ACT" && dram_log[c][i].sub == 0 &&
+          dram_log[c][i].bank == 0)
+        opened = dram_log[c][i].at;
+    precharge_legal = drain_start + timing[c].rtp;
+    if (opened + timing[c].ras > precharge_legal)
+      precharge_legal = opened + timing[c].ras;
+    write_bound = precharge_legal + timing[c].rp + timing[c].rcd + 3 * COMMAND_LAG;
+    read_issued = first_access(c, "RD", written, issued);
+    read_bound = issued + timing[c].wtr + COMMAND_LAG;
+    precharge = first_command(c, "PREpb", 0, 0, accepted);
+    $display("ch%0d read of addr=0x%07h accepted at cycle %0d, draining from %0d, PREpb at %0d (legal from %0d), WR at %0d (bound %0d), RD at %0d (bound %0d)",
+             c, written, accepted, drain_start, precharge, precharge_legal, issued, write_bound, read_issued, read_bound);
+    if (issued > write_bound)
+      fail($sformatf("ch%0d core write addr=0x%07h to a closed row issued at cycle %0d, draining for the read accepted at cycle %0d bounds it by cycle %0d",
+                     c, written, issued, accepted, write_bound));
+    if (read_issued < 0 || read_issued > read_bound)
+      fail($sformatf("ch%0d read of addr=0x%07h given RD at cycle %0d, its write's WR at cycle %0d bounds it by cycle %0d",
+                     c, written, read_issued, issued, read_bound));
+
+    // no younger core read to the bank ahead of W's PREpb
+    held_until = (precharge >= 0 && precharge < issued) ? precharge : issued;
+    for (int k = 20; k < 60; k++) begin
+      longint read = first_access(c, "RD", row_a_line(k), accepted);
+      if (read >= 0 && read < held_until) begin
+        if (passed == 0 || read < first_passed)
+          first_passed = read;
+        passed++;
+      end
+    end
+    if (passed > 0)
+      fail($sformatf("ch%0d %0d of 40 core reads younger than the read of addr=0x%07h given RD to bank 0 from cycle %0d while its write waits for its PREpb (cycle %0d)",
+                     c, passed, written, first_passed, precharge));
+  endtask
+
   task automatic test_ordering();
     mix_t reads_only = '{rd_owner: 0, shared: 0, wr: 0, iord: 0, iowr: 0};
     start();
+
+    // read after a write to a closed row, ahead of any refresh
+    dram_log_on = 1;
+    fork
+      drain_write_closed_row(0);
+      drain_write_closed_row(1);
+      drain_write_closed_row(2);
+      drain_write_closed_row(3);
+    join
+    dram_log_on = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      dram_log[c].delete();
 
     // same-line sequences
     for (int c = 0; c < CHANNELS; c++)
