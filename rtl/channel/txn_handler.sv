@@ -140,7 +140,7 @@ module txn_handler #(
   logic [1:0]  hold_rtw;
   logic [1:0]  hold_pre;
   logic [1:0]  hold_pre_io;       // held for an I/O write, so I/O requests pass
-  logic [1:0]  hold_pre_core;     // held for a core write, so waited-on writes pass
+  logic [1:0]  hold_pre_core;     // held for a core write, ACT too, and waited-on writes pass
   logic [4:0]  hold_pre_bank [2];
   logic [1:0]  hold_rtw_d;
   logic [1:0]  hold_pre_d;
@@ -207,8 +207,8 @@ module txn_handler #(
       wanted = cls == 2'd2 && write_wanted[i % QD];
       if (cmd_d[i] == CMD_RD && (release_waiting[sc] || (hold_rtw[sc] && core)))
         legal = 1'b0;
-      if ((cmd_d[i] == CMD_RD || cmd_d[i] == CMD_WR) && hold_pre[sc] &&
-          hold_pre_bank[sc] == bank[4:0] && !(wanted && hold_pre_core[sc]) &&
+      if ((cmd_d[i] == CMD_RD || cmd_d[i] == CMD_WR || (cmd_d[i] == CMD_ACT && hold_pre_core[sc])) &&
+          hold_pre[sc] && hold_pre_bank[sc] == bank[4:0] && !(wanted && hold_pre_core[sc]) &&
           (core || (cls == 2'd1 && !hold_pre_io[sc])))
         legal = 1'b0;
 
@@ -263,7 +263,7 @@ module txn_handler #(
                !entry_park[i];
       if (waited && !entry_read[i] && entry_hit[i] && rtw_wait[sc] && event_room)
         hold_rtw_d[sc] = 1'b1;
-      if (waited && entry_open[i] && !entry_hit[i] && !pre_ok[bank]) begin
+      if (waited && !entry_hit[i]) begin
         hold_pre_d[sc]      = 1'b1;
         hold_pre_io_d[sc]   = 1'b1;
         hold_pre_core_d[sc] = 1'b1;
@@ -277,8 +277,7 @@ module txn_handler #(
       logic [5:0] bank;
       sc   = slot_line_array[t][0];
       bank = {sc, slot_line_array[t][12:11], slot_line_array[t][3:1]};
-      if (slot_write[t] && !slot_io[t] && slot_wanted[t] && slot_open[t] && !slot_hit[t] &&
-          !pre_ok[bank]) begin
+      if (slot_write[t] && !slot_io[t] && slot_wanted[t] && !slot_hit[t]) begin
         hold_pre_d[sc]      = 1'b1;
         hold_pre_io_d[sc]   = 1'b1;
         hold_pre_core_d[sc] = 1'b1;
