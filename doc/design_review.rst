@@ -39,8 +39,8 @@ Bench runs are ``+test=NAME`` of the top-level testbench, counterexamples and ru
    * - O5
      - A writes X and then reads it while other agents stream reads. The read waits on a write that drains only above the watermark, so it starves.
      - moderate
-     - When any entry waits on a write, that write and older writes drain at once. The write holds core ``RD`` and ``WR`` to its bank while it waits for its ``PREpb``, and core reads of its subchannel through ``T_RTW``.
-     - ``+test=ordering`` (read after write under a read stream, latency bound asserted)
+     - When any entry waits on a write, that write and older writes drain at once. The write keeps other core requests from ``ACT``, ``RD`` and ``WR`` to its bank while it waits for its ``PREpb`` and ``ACT``, and holds core reads of its subchannel through ``T_RTW``.
+     - ``+test=ordering`` (read after write under a read stream, latency bound asserted, and a write to a closed row under row hits of its bank)
    * - L1
      - A release reaches a channel in self-refresh and is forwarded while ``ch_clk`` is stopped. The request, its credit and its slot are lost, and after six losses releases are refused for good.
      - serious

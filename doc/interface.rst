@@ -1140,7 +1140,7 @@ No bound is given on how long a request can wait behind other traffic to its ban
 Lower classes are kept from pushing back a release or a write that waits on its bank:
 
 * While a release or an I/O write waits for its ``PREpb`` to become legal, no request of a lower class is given ``RD`` or ``WR`` to that bank. This holds for the probe read of an I/O write and for its commands from a return slot, whether or not the slot is the one offered.
-* While a core write that a request waits on waits for its ``PREpb``, no core request is given ``RD`` or ``WR`` to that bank. This holds for its probe read and for its write from a return slot.
+* While a core write that a request waits on waits for its ``PREpb`` or its ``ACT``, no other core request is given ``ACT``, ``RD`` or ``WR`` to that bank, unless a request waits on it too. This holds for the write's probe read and for its write from a return slot.
 * One bank is held in this way per subchannel at a time, a release's first, then an I/O write's.
 * While an I/O write, or a core write that a request waits on, has its row open and waits for ``T_RTW``, no core request is given ``RD`` in its subchannel.
 * While a release whose data is present waits to issue, no read is issued in its subchannel (rule 10).
