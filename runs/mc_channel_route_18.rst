@@ -72,11 +72,34 @@ Its stepped route of the 727 changed nets did not converge in the eight steps of
 They are 1,813 shorts, 1,088 end-of-line keep-outs and some 560 spacing markers, most of them in x 80 to 120 um and y 80 to 110 um.
 That database was discarded, and the ECO was run again on ad2bad3 with 28 steps (``ECO_ROUTE_STEPS``), through four doublings of the costs.
 It gave the same 9,505 violations after the incremental step and held at 3,465 from the fifth step to the twenty-eighth, so higher costs do not move them.
-A count that no step changes points to shapes that the router does not rip up round its markers, such as wires it keeps from the routed database or the ECO's cells placed on them; the markers have not been read against the ECO's cells yet.
+A count that no step changes points to shapes that the router does not rip up round its markers.
+
+Cause of the stalled ECO route
+------------------------------
+
+The ECO log holds the answer.
+The first detailed route stopped with DRT-1231 on ``u_txn_handler.entry_cmd[1][1]/SE`` at 70% of the incremental step, when it already had 3,465 violations, and the ECO took the wire off that pin's net (``net18971``) and routed again in the same session.
+The second route began from exactly 3,465 violations ("Completing 10% with 3465 violations") and kept them to the end, through eight steps and through 28.
+The markers lie on a grid of about 4 um in both directions, the first step's worker boundaries, so they are the wires that the stopped route had laid.
+
+The ECO now lists the net of such a pin and stops, and ``make ch-eco`` runs it again from the start, taking the listed nets' wires off before the route (e109a42, the same at the top).
+A trial on this run's final database with that flow (variant ``eco18``, 4 threads) stopped once on the same pin, then routed 727 nets clean:
+
+.. code-block:: none
+
+   [INFO FLW-1181] Wires taken off 1 nets whose pins had no access point before
+   [INFO FLW-1170] Stepped route: 6037 violations after the incremental step
+   [INFO FLW-1171] Stepped route: 3325 violations after step 1
+   [INFO FLW-1171] Stepped route: 46 violations after step 2
+   [INFO FLW-1171] Stepped route: 1 violations after step 3
+   [INFO FLW-1171] Stepped route: 1 violations after step 4
+   [INFO FLW-1171] Stepped route: 0 violations after step 5
+
+The RTL changed again before this database was taken further, so route run 19 replaces it.
 
 Not done
 --------
 
-The partition has no ECO database without router violations and no sign-off on the present RTL.
+No sign-off was run on this run's databases.
 Next: read where the 3,465 markers lie against the cells the ECO added and the wires it kept, and route the ECO's changes so that those shapes can move.
 The top's global routing on views of this run's global-route database (top run thelxinoe_mc_grt_13) ended without overflow at setup -4.3 ps (6 endpoints) and hold -3.8 ps (2 endpoints); it was not routed further.

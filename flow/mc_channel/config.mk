@@ -191,8 +191,7 @@ export POST_FINAL_REPORT_TCL = $(CH_ROOT)/flow/mc_channel/final.tcl
 # Last pass of the ECO's detailed router, counted from 0 (a value of 1 runs
 # two passes). Empty leaves the router at its own limit.
 export ECO_ROUTE_END_ITERATION ?=
-# Stepped route of the ECO. On route run 18 the eight steps of ROUTE_STEPS
-# left 9,505, 6,830, 3,578 and then 3,465 violations from the fifth step on,
-# all at the first cost. Through four doublings of it (28 steps) the count
-# stayed at 3,465.
+# Stepped route of the ECO, at most this many steps. It stops at no violation:
+# on route run 18's final database, 6,037 after the incremental step, then
+# 3,325, 46, 1, 1 and 0 after the fifth step.
 export ECO_ROUTE_STEPS ?= 28
