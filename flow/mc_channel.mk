@@ -58,7 +58,7 @@ define ch_stamp
 	    if [ $$stage = resize ]; then \
 	      rm -f $(CH_RESULTS)/3_4_place_resized.odb $(CH_RESULTS)/3_5_place_dp.odb \
 	        $(CH_RESULTS)/3_place.odb $(CH_RESULTS)/3_place.sdc; \
-	    elif [ $$stage = eco ]; then rm -rf $(CH_ECO_RESULTS); \
+	    elif [ $$stage = eco ]; then rm -rf $(CH_ECO_FIRST_RESULTS) $(CH_ECO_RESULTS); \
 	    elif [ $$stage = droute ]; then \
 	      rm -rf $(CH_SNAPSHOTS) $(CH_RESULTS)/5_2_route.odb $(CH_RESULTS)/5_3_fillcell.odb \
 	        $(CH_RESULTS)/5_route.odb $(CH_RESULTS)/5_route.sdc; \
@@ -115,39 +115,55 @@ ch-clean:
 
 # ECO
 # The final database, repaired on its own extraction, becomes the fill
-# database of the variant CH_ECO_VARIANT, from which ORFS's final report and
-# GDS steps write that variant's 6_final files. The stock rules for the fill
-# database would rebuild the variant from synthesis, so only the do- steps
-# run, and only when the ECO's database is newer than the variant's GDS.
+# database of an ECO variant, from which ORFS's final report and GDS steps
+# write that variant's 6_final files. The stock rules for the fill database
+# would rebuild the variant from synthesis, so only the do- steps run, and
+# only when the ECO's database is newer than the variant's GDS.
 # An ECO whose route stops on a pin without access point lists the pin's net
 # and runs again from the start (eco.tcl, DETAILED ROUTE).
+# Two rounds: the first repairs on estimates for the nets it changes, which
+# read setup +5.1 ps where the extraction of route run 18's trial read
+# -87.1 ps (a repeater's 35-load net came out 96 ps slower once routed). The
+# second repairs the first's database on its own extraction.
 CH_ECO_VARIANT ?= eco
+CH_ECO_FIRST ?= eco1
 CH_ECO_RESULTS = $(CH_WORK)/results/asap7/mc_channel/$(CH_ECO_VARIANT)
 CH_ECO_LOGS = $(CH_WORK)/logs/asap7/mc_channel/$(CH_ECO_VARIANT)
+CH_ECO_FIRST_RESULTS = $(CH_WORK)/results/asap7/mc_channel/$(CH_ECO_FIRST)
 CH_ECO_INPUTS = $(CH_FINAL_INPUTS) $(CH_HERE)/flow/mc_channel/eco.tcl
-CH_ECO_MAKE = $(CH_MAKE) FLOW_VARIANT=$(CH_ECO_VARIANT) CH_ECO_SOURCE=$(CH_RESULTS)
+
+# $(1): variant, $(2): results of the database that it repairs
+define ch_eco_round
+	@if [ ! -f $(CH_WORK)/results/asap7/mc_channel/$(1)/6_1_fill.odb ] || \
+	    [ $(2)/6_final.odb -nt $(CH_WORK)/results/asap7/mc_channel/$(1)/6_1_fill.odb ]; then \
+	  rm -f $(CH_WORK)/results/asap7/mc_channel/$(1)/6_0_eco_access.txt; \
+	  for attempt in 1 2 3 4; do \
+	    $(CH_MAKE) FLOW_VARIANT=$(1) CH_ECO_SOURCE=$(2) RUN_SCRIPT=$(CH_HERE)/flow/mc_channel/eco.tcl \
+	      RUN_LOG_NAME_STEM=6_0_eco run && break; \
+	    grep -q "FLW-1182" $(CH_WORK)/logs/asap7/mc_channel/$(1)/6_0_eco.log && [ $$attempt -lt 4 ] || exit 1; \
+	    cp $(CH_WORK)/logs/asap7/mc_channel/$(1)/6_0_eco.log \
+	      $(CH_WORK)/logs/asap7/mc_channel/$(1)/6_0_eco_try$$attempt.log; \
+	  done; \
+	fi
+	@test -f $(CH_WORK)/results/asap7/mc_channel/$(1)/6_1_fill.odb || \
+	  { echo "mc_channel: the ECO wrote no fill database in $(1)"; exit 1; }
+	@if [ ! -f $(CH_WORK)/results/asap7/mc_channel/$(1)/6_final.gds ] || \
+	    [ $(CH_WORK)/results/asap7/mc_channel/$(1)/6_1_fill.odb -nt \
+	      $(CH_WORK)/results/asap7/mc_channel/$(1)/6_final.gds ]; then \
+	  $(CH_MAKE) FLOW_VARIANT=$(1) do-6_report do-gds && \
+	  cp $(CH_WORK)/results/asap7/mc_channel/$(1)/6_1_fill.sdc $(CH_WORK)/results/asap7/mc_channel/$(1)/6_final.sdc; \
+	fi
+	@grep -h "FLW-106\|FLW-117" $(CH_WORK)/logs/asap7/mc_channel/$(1)/6_0_eco.log
+	@grep -h "^Corner\|FLW-095" $(CH_WORK)/reports/asap7/mc_channel/$(1)/6_final_corners.rpt \
+	  $(CH_WORK)/logs/asap7/mc_channel/$(1)/6_report.log
+
+endef
 
 .PHONY: ch-eco
 ch-eco: ch-final
 	$(call ch_stamp,eco,$(CH_ECO_INPUTS),eco,END)
-	@if [ ! -f $(CH_ECO_RESULTS)/6_1_fill.odb ] || \
-	    [ $(CH_RESULTS)/6_final.odb -nt $(CH_ECO_RESULTS)/6_1_fill.odb ]; then \
-	  rm -f $(CH_ECO_RESULTS)/6_0_eco_access.txt; \
-	  for attempt in 1 2 3 4; do \
-	    $(CH_ECO_MAKE) RUN_SCRIPT=$(CH_HERE)/flow/mc_channel/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && break; \
-	    grep -q "FLW-1182" $(CH_ECO_LOGS)/6_0_eco.log && [ $$attempt -lt 4 ] || exit 1; \
-	    cp $(CH_ECO_LOGS)/6_0_eco.log $(CH_ECO_LOGS)/6_0_eco_try$$attempt.log; \
-	  done; \
-	fi
-	@test -f $(CH_ECO_RESULTS)/6_1_fill.odb || { echo "mc_channel: the ECO wrote no fill database"; exit 1; }
-	@if [ ! -f $(CH_ECO_RESULTS)/6_final.gds ] || \
-	    [ $(CH_ECO_RESULTS)/6_1_fill.odb -nt $(CH_ECO_RESULTS)/6_final.gds ]; then \
-	  $(CH_ECO_MAKE) do-6_report do-gds && \
-	  cp $(CH_ECO_RESULTS)/6_1_fill.sdc $(CH_ECO_RESULTS)/6_final.sdc; \
-	fi
-	@grep -h "FLW-106" $(CH_ECO_LOGS)/6_0_eco.log
-	@grep -h "^Corner\|FLW-095" $(CH_WORK)/reports/asap7/mc_channel/$(CH_ECO_VARIANT)/6_final_corners.rpt \
-	  $(CH_ECO_LOGS)/6_report.log
+	$(call ch_eco_round,$(CH_ECO_FIRST),$(CH_RESULTS))
+	$(call ch_eco_round,$(CH_ECO_VARIANT),$(CH_ECO_FIRST_RESULTS))
 
 # VIEWS
 # The partition's hand-off views, from its final database after the ECO
