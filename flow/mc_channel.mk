@@ -130,7 +130,8 @@ CH_ECO_FIRST ?= eco1
 CH_ECO_RESULTS = $(CH_WORK)/results/asap7/mc_channel/$(CH_ECO_VARIANT)
 CH_ECO_LOGS = $(CH_WORK)/logs/asap7/mc_channel/$(CH_ECO_VARIANT)
 CH_ECO_FIRST_RESULTS = $(CH_WORK)/results/asap7/mc_channel/$(CH_ECO_FIRST)
-CH_ECO_INPUTS = $(CH_FINAL_INPUTS) $(CH_HERE)/flow/mc_channel/eco.tcl
+CH_ECO_INPUTS = $(CH_FINAL_INPUTS) $(CH_HERE)/flow/mc_channel/eco.tcl \
+  $(CH_HERE)/flow/common/eco_near_pins.tcl
 
 # $(1): variant, $(2): results of the database that it repairs
 define ch_eco_round

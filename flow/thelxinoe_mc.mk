@@ -188,6 +188,7 @@ TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/thelxinoe_mc/$(TOP_ECO_VARIANT)
 TOP_ECO_ODB ?= $(TOP_RESULTS)/6_final.odb
 TOP_ECO_SHIFT_HOLD = $(TOP_ECO_RESULTS)/shift_hold.txt
 TOP_ECO_INPUTS = $(TOP_FINAL_INPUTS) $(TOP_HERE)/flow/thelxinoe_mc/eco.tcl $(TOP_HERE)/flow/common/route_steps.tcl \
+  $(TOP_HERE)/flow/common/eco_near_pins.tcl \
   $(TOP_HERE)/flow/thelxinoe_mc/mode_timing.tcl $(TOP_HERE)/constraints/thelxinoe_mc.shift.sdc
 TOP_ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=$(TOP_ECO_VARIANT)
 

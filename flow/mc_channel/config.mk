@@ -195,3 +195,7 @@ export ECO_ROUTE_END_ITERATION ?=
 # on route run 18's final database, 6,037 after the incremental step, then
 # 3,325, 46, 1, 1 and 0 after the fifth step.
 export ECO_ROUTE_STEPS ?= 28
+# Scan-enable nets of registers within this many um of a cell that the ECO
+# placed or resized are routed again (eco_near_pins.tcl)
+export ECO_NEAR_PINS_TCL = $(CH_ROOT)/flow/common/eco_near_pins.tcl
+export ECO_NEAR_DISTANCE = 1.0

@@ -256,6 +256,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+source $::env(ECO_NEAR_PINS_TCL)
 
 # WIRES
 # The incremental route takes the wire off each net that it marked, with its
@@ -327,6 +328,11 @@ utl::info FLW 1069 "Non-default rule taken off $ndr_nets clock nets"
 # 3,465 through 28 steps. The net of such a pin is therefore written to a
 # list, and the ECO runs again from the start (make ch-eco does so), taking
 # the wires of the listed nets off before it routes.
+foreach name $::eco_near_nets {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
 set access_file $::env(RESULTS_DIR)/6_0_eco_access.txt
 if {[file exists $access_file]} {
   set stream [open $access_file]

@@ -184,6 +184,10 @@ export HOLD_DELAY_CELL = HB1xp67_ASAP7_75t_L
 # incremental one. Empty runs the router's own schedule.
 export ROUTE_STEPS_TCL = $(TOP_ROOT)/flow/common/route_steps.tcl
 export ROUTE_STEPS ?= 24
+# Scan-enable nets of registers within this many um of a cell that the ECO
+# placed or resized are routed again (eco_near_pins.tcl)
+export ECO_NEAR_PINS_TCL = $(TOP_ROOT)/flow/common/eco_near_pins.tcl
+export ECO_NEAR_DISTANCE = 1.0
 # Shift hold was -176 ps at SS in route run 4's sign-off, so shift endpoints
 # take the longest of the hold cells, at most six a pin
 export SHIFT_HOLD_CELL = HB4xp67_ASAP7_75t_R

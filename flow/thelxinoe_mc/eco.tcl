@@ -369,6 +369,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+source $::env(ECO_NEAR_PINS_TCL)
 
 # WIRES
 # The incremental route takes the wire off each net that it marked, with its
@@ -424,6 +425,11 @@ if {$::env(SKIP_DETAILED_ROUTE)} {
 # a list, and the ECO runs again from the start (make top-eco does so), taking
 # the wires of the listed nets off before it routes. With ROUTE_STEPS set, the
 # passes are stepped (route_steps.tcl).
+foreach name $::eco_near_nets {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
 set access_file $::env(RESULTS_DIR)/6_0_eco_access.txt
 if {[file exists $access_file]} {
   set stream [open $access_file]
