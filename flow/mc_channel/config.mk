@@ -199,3 +199,5 @@ export ECO_ROUTE_STEPS ?= 28
 # placed or resized are routed again (eco_near_pins.tcl)
 export ECO_NEAR_PINS_TCL = $(CH_ROOT)/flow/common/eco_near_pins.tcl
 export ECO_NEAR_DISTANCE = 1.0
+# Route every net of the ECO again from the router's first pass (eco.tcl, DETAILED ROUTE)
+export ECO_FULL_ROUTE ?=

@@ -346,8 +346,21 @@ if {[file exists $access_file]} {
   utl::info FLW 1181 "Wires taken off [llength $names] nets whose pins had no access point before"
 }
 
+# Full route
+# With ECO_FULL_ROUTE set, every signal net loses its wire and the router
+# runs its own schedule from its first pass, as in the route stage, where no
+# pin has lacked an access point.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty ECO_ROUTE_STEPS]} {
+if {[env_var_exists_and_non_empty ECO_FULL_ROUTE]} {
+  set wires 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
+  utl::info FLW 1187 "Full route: wires taken off $wires nets"
+  unset -nocomplain ::env(ROUTE_STEPS)
+} elseif {[env_var_exists_and_non_empty ECO_ROUTE_STEPS]} {
   set ::env(ROUTE_STEPS) $::env(ECO_ROUTE_STEPS)
 }
 if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
