@@ -63,6 +63,35 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
+# Nets without a route
+# A net whose delay cell the hold repair below removes again can be left
+# without guides or wire (two in route run 19's first round), and while such
+# a net is in the database the stored guides are not loaded. Each is cut down
+# to its driver before an incremental route starts and joined again inside
+# it, so that the global router routes it as a changed net.
+proc ::eco_cut_unrouted {block} {
+  set cut {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getGuides]] > 0 || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend cut [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+  return $cut
+}
+proc ::eco_join {cut} {
+  foreach pair $cut {
+    lassign $pair iterm net
+    $iterm connect $net
+  }
+  if {[llength $cut]} {
+    utl::info FLW 1188 "[llength $cut] pins of nets without a route joined again"
+  }
+}
+set cut [eco_cut_unrouted $block]
 global_route -start_incremental
 
 # The router takes the stored guides as its routes only while every net has
@@ -72,6 +101,7 @@ global_route -start_incremental
 if {![grt::have_routes]} {
   utl::error FLW 1068 "The global router holds no routes from the stored guides"
 }
+eco_join $cut
 
 # Changed nets are estimated from placement, the others keep the extraction.
 # The global-route source stopped repair_design with RSZ-0074 on a net whose
@@ -278,6 +308,12 @@ foreach net [$block getNets] {
   lappend changed $net
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set cut [eco_cut_unrouted $block]
+if {[llength $cut]} {
+  global_route -start_incremental
+  eco_join $cut
+  global_route -end_incremental
+}
 set destroyed 0
 foreach net $changed {
   if {[$net getWire] eq "NULL"} continue
