@@ -112,7 +112,38 @@ remove_fillers
 
 # Layers of the global-route hook
 set_routing_layers -clock M4-M7
+
+# Nets without a route
+# A net whose delay cell the hold repair removes again can be left without
+# guides or wire (two in the partition's route run 19), and while such a net
+# is in the database the stored guides are not loaded. Each is cut down to its
+# driver before an incremental route starts and joined again inside it, so
+# that the global router routes it as a changed net.
+proc ::eco_cut_unrouted {block} {
+  set cut {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getGuides]] > 0 || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend cut [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+  return $cut
+}
+proc ::eco_join {cut} {
+  foreach pair $cut {
+    lassign $pair iterm net
+    $iterm connect $net
+  }
+  if {[llength $cut]} {
+    utl::info FLW 1189 "[llength $cut] pins of nets without a route joined again"
+  }
+}
+set cut [eco_cut_unrouted [ord::get_db_block]]
 global_route -start_incremental
+eco_join $cut
 
 # Changed nets are estimated from placement, the others keep the parasitics
 # read above
@@ -391,6 +422,12 @@ foreach net [$block getNets] {
   lappend changed $net
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set cut [eco_cut_unrouted $block]
+if {[llength $cut]} {
+  global_route -start_incremental
+  eco_join $cut
+  global_route -end_incremental
+}
 set destroyed 0
 foreach net $changed {
   if {[$net getWire] eq "NULL"} continue
