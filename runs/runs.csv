@@ -91,3 +91,5 @@ mc_channel_grt_24,mc_channel,5_1_grt,-0.0035,-0.0035,-0.0214,0,,,90678,16f4246,a
 mc_channel_route_17,mc_channel,5_1_grt,-0.1654,-0.3176,-0.0107,0,,25315,91864,85b3370,present RTL from synthesis on an empty build folder; tree without the double-spacing rule; after the tree setup -4.6 ps hold -3.0 ps; after global routing ten read-return outputs short (ret_tag[2] -165.4 ps through a 170 um wire from a register in the south half); detailed routing not started when recorded
 mc_channel_route_18,mc_channel,5_route,0.0038,0.0,-0.0236,0,0,25315,91864,4dae168,read-return registers at their pins and ret_data pins from x 48 um; DFI read-data band held to 50% in global placement; GRT figures; detailed route 0 violations after 8 passes in 20 min on 12 threads; final and ECO not ended when recorded
 thelxinoe_mc_grt_13,thelxinoe_mc,5_1_grt,-0.0043,-0.0137,-0.0038,0,,,,4dae168,synthesis to global routing on views of route run 18's global-route database; no overflow; setup -4.3 ps on 6 endpoints; hold -3.8 ps on 2 endpoints; not routed
+thelxinoe_mc_grt_14,thelxinoe_mc,5_1_grt,-0.0236,-0.0471,0.0054,0,,,,8fab420,synthesis to global routing on views of route run 19's final stage before its ECO; no overflow; setup misses only mc_rst_n recovery into u_rst_sync (2 endpoints); hold met at FF; not routed
+mc_channel_route_19,mc_channel,6_final,-0.0811,-3.2707,-0.0201,0,0,25315,92016,7017a34,present RTL (8fab420) from synthesis; GRT setup +3.9 ps hold -38.7 ps no overflow; detailed route 0 after 8 passes (33 min, 12 threads); final stage -52.1/-41.0 ps; ECO round 1 -64.7/-35.0 ps and round 2 -81.1/-20.1 ps extracted against +5.0 ps on estimates; ECO routes clean after relaunches on DRT-1231
