@@ -8,13 +8,13 @@ The top, `thelxinoe_mc`, holds the four mesh-stop port pairs, the write buffers 
 
 ![Partition after detailed routing](doc/images/mc_channel_route.png)
 
-The pictures are the top after detailed routing in run thelxinoe_mc_route_4, of earlier RTL, as the flow's final report draws it, and the partition of the present RTL after detailed routing in route run 18, drawn by `flow/common/picture.tcl` from its routed database. The top shows the four partitions in the south row around the PLL keep-out, and the SRAM groups with the top's logic in the north band, with 2,282 router violations left after three passes along the north band's south edge and at the SRAMs' pin edges. The partition of route run 18 has no router violation left.
+The pictures are the top after detailed routing in run thelxinoe_mc_route_4, of earlier RTL, as the flow's final report draws it, and the partition of the present RTL after detailed routing in route run 19, drawn by `flow/common/picture.tcl` from its routed database before the ECO. The top shows the four partitions in the south row around the PLL keep-out, and the SRAM groups with the top's logic in the north band, with 2,282 router violations left after three passes along the north band's south edge and at the SRAMs' pin edges. The partition of route run 19 has no router violation left.
 
 ## Status
 
 The figures below come from main at the commit that last changed this section, and each names its run.
 
-**Not signed off.** Neither level gives SIGNOFF PASS, and neither has been laid out to a final database on the present RTL. The RTL changed after the last layouts (route run 16 of the partition and run thelxinoe_mc_grt_12 of the top) to mend the faults below, so every layout figure of those runs is of the RTL of f816803. Release 1.0 has not been made.
+**Not signed off.** Neither level gives SIGNOFF PASS. The partition of the present RTL has been laid out through detailed routing and the first round of its ECO (route run 19); the top has been taken to global routing on views of that partition before its ECO (run thelxinoe_mc_grt_14). Release 1.0 has not been made.
 
 RTL changes since route run 16, each with a bench case that fails on the RTL before it:
 
@@ -22,61 +22,61 @@ RTL changes since route run 16, each with a bench case that fails on the RTL bef
 - A written release ends the ownership that the same agent's older `RDO`s of the line would grant: those `RDO`s become `RD` in their queue entries and return slots (run `ownership`).
 - `RD` and `WR` drive CA10 high, `WR` drives CA11 high, `REFab` and `SRE` drive CA9 high, and `MRW` to MR0 carries burst length 16 and the CAS latency code of `RLAT` (the DDR5 model of the testbench decodes CA as JESD79-5 does, in every run).
 - An I/O write holds its bank against core `RD` and `WR` while it waits for its `PREpb`, also when its next command is its probe and when it waits in a return slot, and a core write that a request waits on holds core reads through `T_RTW` (run `dram_rules`).
+- A core write that a request waits on keeps other core requests from `ACT`, `RD` and `WR` to its bank while it waits for its `PREpb` and `ACT`, so a stream of reads to the open row no longer holds it back (run `ordering`, a write to a closed row under row hits of its bank; before the mend its `WR` came 256 cycles after the waiting read, against a bound of 55).
 - No controller update starts while a subchannel owes a fifth refresh or is closing its banks for `REFab` (run `dram_rules`).
 - Snoops have credits of their own (`oev_snoop_credit`), so snoops held by the mesh stop only snoops and the requests parked behind them; before, eight held snoops stopped every write command of the channel (run `backpressure`).
 - The top's ECO times the shift mode with the clock gates open, so its list of shift hold endpoints holds the gated registers that sign-off times.
 
-The partition's tree is now built without the tree builder's double-spacing rule on its nets, which the ECO's clean route of route run 16 had taken off.
+Layout of the present RTL:
 
-Layout on the new RTL:
+- Route run 19 (RTL and flow of 8fab420) took the partition from synthesis to its final stage: no overflow, setup +3.9 ps at SS and hold -38.7 ps at FF (221 port registers) on global routes, detailed routing clean after eight passes in 33 minutes on 12 threads, and on extracted parasitics setup -52.1 ps at SS (103 endpoints) and hold -41.0 ps at FF (197) before the ECO (runs/mc_channel_route_19.rst).
+- The ECO now runs in two rounds, the second on the first's extraction, since the first round's estimates read setup +5.0 ps where its extraction read -64.7 ps. Its route no longer stalls: route run 18's 3,465 violations came from a second route in the same session after DRT-1231, and the ECO now starts again instead (runs/mc_channel_route_18.rst). The first round of route run 19 routed clean and left two open nets, which the second round joins.
+- The ECO's second round routed clean too. Its final report reads setup -81.1 ps at SS (145 endpoints) and hold -20.1 ps at FF (7): each round's repair reads +5 ps on estimates and its extraction 70 to 86 ps worse, through BUFx24 repeaters that `repair_design` puts on high-fanout nets, so more rounds do not converge (runs/mc_channel_route_19.rst).
+- The top went to global routing on views of route run 19's final stage before the ECO (run thelxinoe_mc_grt_14): no overflow, hold met at FF, and setup -23.6 ps at SS only on the recovery of `mc_rst_n` into its synchronizer.
 
-- Runs mc_channel_grt_23 (3fd1462) and mc_channel_grt_24 (16f4246) took the partition to global routing before the last two RTL changes: no overflow, setup -3.5 ps at SS on one output and hold -21.4 ps at FF on 146 endpoints (the request port registers) in run 24 (runs/mc_channel_grt_24.rst).
-- Route run 17 took the partition of the present RTL (85b3370) to global routing, where ten read-return outputs missed setup at SS by up to 165.4 ps, their registers some 170 um from their pins (runs/mc_channel_route_17.rst).
-- Route run 18 (flow of 4dae168) holds those registers at their pins, places the `ret_data` pins three tracks apart from x 48 um, and keeps room above the DFI read-data pins for the tree's input hold cells. After global routing: no overflow, setup +3.8 ps at SS, hold -23.6 ps at FF on 155 port registers. Detailed routing ended with no violations after eight passes in 20 minutes on 12 threads (runs/mc_channel_route_18.rst). On extracted parasitics its final stage reads setup -57.1 ps at SS (108 endpoints) and hold -17.9 ps at FF (80). The ECO mended both on estimates, but its stepped route stalls at 3,465 router violations, after eight steps and again after 28 (`ECO_ROUTE_STEPS`), so the partition has no clean ECO database yet (runs/mc_channel_route_18.rst).
-- The top went to global routing on views of route run 18's global routes (run thelxinoe_mc_grt_13): no overflow, setup -4.3 ps at SS on 6 endpoints, hold -3.8 ps at FF on 2.
-- The top has not been laid out on the present RTL.
-
-Route run 16, on the RTL of f816803, is the last partition with a routed database: its ECO ended at 0 router violations, and sign-off on it read setup -38.4 ps at SS, output setup -4.7 ps, hold -10.3 ps at FF and 23 slew pins on one net, with routing, drc (52 windows), lvs and clocks passing (runs/mc_channel_route_16.rst). Route runs 9 to 16 and their trials are in runs/.
+Route run 16, on the RTL of f816803, is the last partition with sign-off figures on a routed database: setup -38.4 ps at SS, output setup -4.7 ps, hold -10.3 ps at FF and 23 slew pins on one net, with routing, drc (52 windows), lvs and clocks passing (runs/mc_channel_route_16.rst). Route runs 9 to 19 and their trials are in runs/.
 
 Runs and commits behind the figures:
 
-- RTL and bench: `signoff run signoff/thelxinoe_mc.toml --only lock,design,bench,coverage,mutants -j 3` on 60542e9 (bench 17 of 17, coverage 99.9% of lines, mutants 25 of 30; SIGNOFF PARTIAL with mutants open) and on 85b3370 before the last mutant cases (23 of 30); `make formal` (three unit proofs), `make model-test` (66 tests) and `make model` (both Murphi models) on the same RTL; seed sweeps 1 to 10 of every run on 85b3370 and 1 to 20 on 16f4246, outside sign-off
-- partition layout: route run 18 (4dae168, placement to detailed routing); route run 17 (85b3370, synthesis to global routing); runs mc_channel_grt_23 (3fd1462) and mc_channel_grt_24 (16f4246); route run 16 (route run 15's global routes on 6d5bc03's flow, passes 0 to 42, the ECO on 121029a, report again on f816803); route run 8 (6acfda7), the last partition with a final database before it
-- top layout: run thelxinoe_mc_grt_12 (f816803, synthesis to global routing on route run 16's ECO views); run thelxinoe_mc_grt_11 (aba05e1); route run 4 (6acfda7), the last routed top
-- partition sign-off: `signoff run signoff/mc_channel.toml -j 4` on f816803 (route run 16's ECO database); `signoff run signoff/mc_channel.toml --record -j 4` on 6028c52 (route run 7)
+- RTL and bench: `signoff run signoff/thelxinoe_mc.toml --only lock,design,bench,coverage -j 2` on b065a2e (bench 17 of 17, coverage 99.9% of lines and 99.4% of branches; SIGNOFF PARTIAL, mutants not run); bench runs with seeds 1 to 12 and the default seed on 8fab420, outside sign-off; `.ci/run` on 1c19d22 (ran to its end with no make error; its function sign-off had mutants open at 25 of 30); `make formal`, `make model-test` and `make model` on 60542e9
+- partition layout: route run 19 (8fab420, synthesis to the final stage; ECO on the flow of e109a42 to 7017a34); route run 18 (4dae168) and its ECO trial on e109a42; route run 16 (the ECO on 121029a, report again on f816803)
+- top layout: run thelxinoe_mc_grt_14 (8fab420, synthesis to global routing); run thelxinoe_mc_grt_12 (f816803); route run 4 (6acfda7), the last routed top
+- partition sign-off: `signoff run signoff/mc_channel.toml --record -j 4` on 1c19d22 (route run 19's second ECO round), still in its mutant check when this was written, so with no verdict and no row in runs/signoff.csv. Lock, design, size, structure, placement, grid, crossings, lvs, parasitics, corners, equiv, exceptions, constrained, sdc, coverage, bench, power, ir, routing, rtl, gatesim and drc passed. Slack failed on setup (-81.1 ps at SS) and hold (-19.7 ps at FF, -16.6 ps at TT, -9.6 ps at SS), and clocks failed on port skew (78.6 ps against 55.6 ps at SS on 6 port registers) and clock-pin slew at TT (74.1 ps on 11 pins). Electrical and the output setup item failed only on their stale pending rows, which are now removed; `signoff run signoff/mc_channel.toml -j 4` on f816803 (route run 16's ECO database); `signoff run signoff/mc_channel.toml --record -j 4` on 6028c52 (route run 7)
 - top sign-off: `signoff run signoff/thelxinoe_mc.toml --record -j 8` on 6ba2ef5 (route run 3); on 6acfda7 (route run 4) stopped with the machine after 14 checks
 - own checks: `make check-floorplan-selftest` and `make top-check-floorplan` (the top's pin placement database built from the partition's CI placement, on b4846eb); `make top-clock` and `make scan-shift-top` on route run 4; `make check-targets` on route run 3; `make flat-timing` on feab995 (route run 3); `make scan-shift` on route run 8
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, partition | positive | present RTL: +3.8 ps on global routes (route run 18; route run 17 had -165.4 ps on ten read-return outputs); RTL of f816803: -38.4 ps at SS in sign-off after the ECO (104 endpoints), output setup -4.7 ps | route run 18 (flow's own timing); sign-off on route run 16's ECO database |
-| Hold at FF, partition | positive | present RTL: -23.6 ps on global routes (155 port registers, for the ECO); RTL of f816803: -10.3 ps at FF in both modes in sign-off (13 endpoints) | route run 18 (flow's own timing); sign-off on route run 16's ECO database |
-| Slew, partition | 320 ps | not measured on the present RTL; RTL of f816803: 23 pins over in every corner (worst 364 ps at SS), all far loads of one 40-load net | sign-off on route run 16's ECO database |
-| Setup at SS, top | positive | not measured on the present RTL; +4.3 ps on global routes on the RTL of f816803 | run thelxinoe_mc_grt_12 (flow's own timing) |
-| Hold, top | positive | not measured on the present RTL; func -1.9 ps at FF on global routes on the RTL of f816803; shift -33.3 ps at SS on an earlier trial's global routes | runs thelxinoe_mc_grt_12 and thelxinoe_mc_grt_6 (flow's own timing) |
-| Router violations | none | not routed on the present RTL; partition 0 after the ECO's stepped route on the RTL of f816803, where sign-off's routing, drc (52 windows) and lvs pass | run mc_channel_route_16 |
-| Global-route overflow | none | partition 0 on the present RTL (route runs 17 and 18); top 0 on the present RTL (run thelxinoe_mc_grt_13) | route run 18, run thelxinoe_mc_grt_13 |
+| Setup at SS, partition | positive | present RTL: +3.9 ps on global routes, -52.1 ps on extraction before the ECO (route run 19), -64.7 ps after the ECO's first round; RTL of f816803: -38.4 ps at SS in sign-off (104 endpoints), output setup -4.7 ps | route run 19 (flow's own timing); sign-off on route run 16's ECO database |
+| Hold at FF, partition | positive | present RTL: -41.0 ps at FF on extraction before the ECO (197 endpoints, route run 19), -35.0 ps after its first round (24); RTL of f816803: -10.3 ps in sign-off (13 endpoints) | route run 19 (flow's own timing); sign-off on route run 16's ECO database |
+| Slew, partition | 320 ps | no pin over on the present RTL (route run 19, second ECO round) | sign-off electrical check on 1c19d22 |
+| Setup at SS, top | positive | -23.6 ps on global routes, only the recovery of `mc_rst_n` into its synchronizer (2 endpoints), on views of the partition before its ECO | run thelxinoe_mc_grt_14 (flow's own timing) |
+| Hold, top | positive | func +5.4 ps at FF on global routes on views of the partition before its ECO; shift -33.3 ps at SS on an earlier trial's global routes | runs thelxinoe_mc_grt_14 and thelxinoe_mc_grt_6 (flow's own timing) |
+| Router violations | none | partition: 0 after detailed routing and 0 after the ECO's first round on the present RTL (route run 19); top not routed on the present RTL | route run 19 |
+| Global-route overflow | none | partition 0 and top 0 on the present RTL | route run 19, run thelxinoe_mc_grt_14 |
 | `mc_clk` insertion delay | at most 600 ps | 543.0 ps at SS, 368.6 ps at FF | `make top-clock`, route runs 4 and 7 |
 | Skew within a partition | 80 ps | 51.6 ps at SS, 47.5 ps at FF | `make top-clock`, route runs 4 and 7 |
 | Skew across the hierarchy | 100 ps | 68.8 ps at SS, 57.0 ps at FF | `make top-clock`, route runs 4 and 7 |
 | Regional gate outputs | within 25 ps | 0.6 ps | `make top-clock`, route runs 4 and 7 |
 | SRAM clock ahead of its input registers | 40 to 60 ps | 58.0 to 111.9 ps at SS (missed) | `make top-clock`, route runs 4 and 7 |
 | Flat timing across the hierarchy | positive | func setup -92.1 ps at SS, hold -13.3 ps at FF; shift hold -474.2 ps at SS | `make flat-timing` on feab995, route run 3 |
-| Partition outline | goal 23,400 um2 | 25,315 um2 (128.088 x 197.640 um) at 58% in route run 17's floorplan; 24,404 um2 in sign-off on the RTL of f816803 | route run 17's floorplan; sign-off on route run 16's ECO database |
+| Partition outline | goal 23,400 um2 | 25,315 um2 (128.088 x 197.640 um) at 58% in route run 19's floorplan; 24,404 um2 in sign-off on the RTL of f816803 | route run 19's floorplan; sign-off on route run 16's ECO database |
 | Top die | goal 177,500 um2 | 182,591 um2 (633.798 x 288.090 um) on route run 9's partition; 177,447 um2 on route run 8's | runs thelxinoe_mc_grt_7 and thelxinoe_mc_grt_6 |
 | Partition utilization at start | 58% | 58% (65% after the tree) | route run 9's floorplan and tree reports |
 | SLVT share | at most 25% | partition 9.7% (route run 8), top 5.94% (route run 3) | final report of route run 8; `make check-targets` |
 | Static IR drop, top + partition | 2.5% (2.0 + 0.5) | summed 1.71% (VDD) and 1.70% (VSS) | `make check-targets` on route runs 7 and 3 |
-| Throughput, worst channel | at most 2.0 cycles per line | 2.000 on the read and write streams, 2.164 with refresh counted, 9.317 mixed | sign-off bench on 60542e9 (run `+test=workload`) |
-| Coverage, lines and branches | 90% | 99.9% and 99.4% | sign-off `coverage` on 60542e9 |
+| Throughput, worst channel | at most 2.0 cycles per line | 2.000 on the read and write streams, 2.164 with refresh counted, 9.494 mixed | sign-off bench on b065a2e (run `+test=workload`) |
+| Coverage, lines and branches | 90% | 99.9% and 99.4% | sign-off `coverage` on b065a2e |
 | Mutants caught, partition | 26 of 30, 14 of 20 | not run on the present RTL; 26 of 30 and 15 of 20 on 5160c8c | `--only design,bench,mutants -j 2` of mc_channel on 5160c8c |
-| Mutants caught, top | 26 of 30, 14 of 20 | 25 of 30 and 15 of 20 | sign-off `mutants` on 60542e9 (`-j 3`, 28 minutes) |
-| Synthesized size, partition | 109,500 cells (1.5 x 73,000) | 91,864 cells in all (13,029.3 um2) | route run 17's synthesis |
+| Mutants caught, top | 26 of 30, 14 of 20 | 25 of 30, control passing, with the survivors of 60542e9 (15 of 20 there) | sign-off `mutants` in `.ci/run` on 1c19d22 (10 minutes) |
+| Synthesized size, partition | 109,500 cells (1.5 x 73,000) | 92,016 cells in all (13,087.3 um2) | route run 19's synthesis |
 | Synthesized size, top | 93,000 cells (1.5 x 62,000) | 85,621 cells in all (sign-off `size` passes) | `signoff run --only size` on the top's synthesis of the RTL of e22c1e8 |
 
 Closed:
 
-- the ownership races, the DDR5 command encoding, the bank and turnaround holds, the refresh guard against controller updates and held snoops, each mended in the RTL with a bench case that fails before it (see above)
+- the ownership races, the DDR5 command encoding, the bank and turnaround holds (a waited-on core write's included), the refresh guard against controller updates and held snoops, each mended in the RTL with a bench case that fails before it (see above)
+- Interface, section Ownership: the mesh may hold a snoop only until read data that left the port ahead of it has reached its agent, since a `snp_ready` that waits on a request to the controller can deadlock
+- the partition ECO's stalled route (a second route in the same session after DRT-1231): the ECO starts again with the pin's net listed, and routed clean on route run 18's trial and on route run 19's first round
 - pending rows keyed to the items they name (check, mode and corner for slack, slew items, routing rules, lvs shorts, the M7 drc rules, the partition in levels, the overall mutant draw), each saying whether it was measured on the present RTL, so that a new miss fails
 - the top's floorplan check: keep-out size and place on the south edge, the pin side of every port group, channel widths including the write-buffer pairs, macro overlap and orientation, seen to fail on a bad input of each kind, in CI on the top's pin placement and in `make signoff`
 - specification, interface, protocol models, review tables and reference model (doc/, model/)
@@ -91,9 +91,9 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
-- the layout of the present RTL at both levels: the partition's final stage, ECO (hold -23.6 ps at FF on global routes) and sign-off on route run 18's routed database, and the top's detailed routing, ECO and sign-off on the partition's final views
-- the partition's routed slack and slew, last measured on the RTL of f816803 (setup -38.4 ps, output setup -4.7 ps, hold -10.3 ps, 23 slew pins on one net); the run record check fails until a run with `--record` writes runs/signoff.csv again
-- the top's mutants: 25 of 30 over all modules on 60542e9, one short of 26. The `dram_rules` run now catches survivors 27 and 28 of the draw on 85b3370, in the new hold logic. Survivor 5 reads slot 8 of the return slots for subchannel 0, which only subchannel 1 requests ever take, so no input reaches it (by reading, with no proof); 0 and 8 are unreachable by the unit proofs `own_cache_fill` and `wr_path_line_read`, 14 is a write-buffer slot above the 45 that can ever be in use (specification, Write buffer), and 15 (`u_wbuf3.u_low`'s chip enable held on) only writes the holding register's line again into its own slot. No bench case can catch any of the five, so the bench stays at 25 on this draw
+- the layout of the present RTL at both levels: the partition's setup and hold after the ECO on route run 19 (its repairs need parasitics that match the routed nets), and the top's tree, routing, ECO and sign-off on views of the partition's final database
+- the partition's routed slack and slew: on the present RTL the ECO's repairs on estimates read 60 to 90 ps better than their own extraction at SS, so setup closure needs repair on extracted parasitics or estimates that match the routed nets; the run record check fails until a run with `--record` writes runs/signoff.csv again
+- the top's mutants: 25 of 30 over all modules on the present RTL (`.ci/run` on 1c19d22) as on 60542e9, one short of 26. The `dram_rules` run now catches survivors 27 and 28 of the draw on 85b3370, in the new hold logic. Survivor 5 reads slot 8 of the return slots for subchannel 0, which only subchannel 1 requests ever take, so no input reaches it (by reading, with no proof); 0 and 8 are unreachable by the unit proofs `own_cache_fill` and `wr_path_line_read`, 14 is a write-buffer slot above the 45 that can ever be in use (specification, Write buffer), and 15 (`u_wbuf3.u_low`'s chip enable held on) only writes the holding register's line again into its own slot. No bench case can catch any of the five, so the bench stays at 25 on this draw
 - the top's slew after the tree (the SRAM clock drivers' inputs fed over about 210 um by each half's SRAM tap), the SRAM lead, and the M7 trunk rule, last judged on earlier RTL
 - both die-area goals, which the outline at 58% misses since `QUEUE_DEPTH` 5 (the present RTL adds about 4% of cell area to the partition)
 - flat timing on final databases of both levels, and the hand-off views on final databases
@@ -108,6 +108,9 @@ Weaknesses found and not mended:
 - An owner whose line has left the cache, which sends an `RDO`, is snooped, releases and has the `RDO` replay, has no bench case.
 - The bank and turnaround holds are registered, so a core `RD` that is already legal can leave one or two cycles after a hold starts.
 - The beats of a line do not always leave the partition in consecutive cycles (a write-back reading the return buffer, or no return credit, holds beat 1); Interface says only that they leave in order.
+- The hold of a waited-on core write is checked in one case of the `ordering` run, which writes without a probe; its probe read and its write from a return slot have no bench case, and the DDR5 model's running bank-hold check covers I/O writes only.
+- The ECO's hold repair leaves 8 endpoints short at FF in each round (RSZ-0064 and setup kept), and its slow-corner estimates for the nets it changes are optimistic by tens of ps.
+- The partition's resumed route (`route_resume.tcl`) still retries in the same session after DRT-1231, which left the ECO's stalled route; it was not used on route run 19.
 - Earlier listed and still open: write-buffer slots 43 and 44 are not reached by any run (the write-buffer fill takes slot 42 in every channel), `RELEASE_RESERVE` never binds in the bench, the DRAM model does not flag a read overtaking a write, and the write-buffer slot count rests on pipeline constants.
 
 ## Release
