@@ -41,7 +41,7 @@ Runs and commits behind the figures:
 - RTL and bench: `signoff run signoff/thelxinoe_mc.toml --only lock,design,bench,coverage -j 2` on b065a2e (bench 17 of 17, coverage 99.9% of lines and 99.4% of branches; SIGNOFF PARTIAL, mutants not run); bench runs with seeds 1 to 12 and the default seed on 8fab420, outside sign-off; `.ci/run` on 1c19d22 (ran to its end with no make error; its function sign-off had mutants open at 25 of 30); `make formal`, `make model-test` and `make model` on 60542e9
 - partition layout: route run 19 (8fab420, synthesis to the final stage; ECO on the flow of e109a42 to 7017a34); route run 18 (4dae168) and its ECO trial on e109a42; route run 16 (the ECO on 121029a, report again on f816803)
 - top layout: run thelxinoe_mc_grt_14 (8fab420, synthesis to global routing); run thelxinoe_mc_grt_12 (f816803); route run 4 (6acfda7), the last routed top
-- partition sign-off: `signoff run signoff/mc_channel.toml --record -j 4` on 1c19d22 (route run 19's second ECO round), still in its mutant check when this was written, so with no verdict and no row in runs/signoff.csv. Lock, design, size, structure, placement, grid, crossings, lvs, parasitics, corners, equiv, exceptions, constrained, sdc, coverage, bench, power, ir, routing, rtl, gatesim and drc passed. Slack failed on setup (-81.1 ps at SS) and hold (-19.7 ps at FF, -16.6 ps at TT, -9.6 ps at SS), and clocks failed on port skew (78.6 ps against 55.6 ps at SS on 6 port registers) and clock-pin slew at TT (74.1 ps on 11 pins). Electrical and the output setup item failed only on their stale pending rows, which are now removed; `signoff run signoff/mc_channel.toml -j 4` on f816803 (route run 16's ECO database); `signoff run signoff/mc_channel.toml --record -j 4` on 6028c52 (route run 7)
+- partition sign-off: `signoff run signoff/mc_channel.toml --record -j 4` on 1c19d22 (route run 19's second ECO round), stopped in its mutant check at the landing mark after 65 minutes, so with no verdict and no row in runs/signoff.csv; mutants, goals, levels and record did not run. Lock, design, size, structure, placement, grid, crossings, lvs, parasitics, corners, equiv, exceptions, constrained, sdc, coverage, bench, power, ir, routing, rtl, gatesim and drc passed. Slack failed on setup (-81.1 ps at SS) and hold (-19.7 ps at FF, -16.6 ps at TT, -9.6 ps at SS), and clocks failed on port skew (78.6 ps against 55.6 ps at SS on 6 port registers) and clock-pin slew at TT (74.1 ps on 11 pins). Electrical and the output setup item failed only on their stale pending rows, which are now removed; `signoff run signoff/mc_channel.toml -j 4` on f816803 (route run 16's ECO database); `signoff run signoff/mc_channel.toml --record -j 4` on 6028c52 (route run 7)
 - top sign-off: `signoff run signoff/thelxinoe_mc.toml --record -j 8` on 6ba2ef5 (route run 3); on 6acfda7 (route run 4) stopped with the machine after 14 checks
 - own checks: `make check-floorplan-selftest` and `make top-check-floorplan` (the top's pin placement database built from the partition's CI placement, on b4846eb); `make top-clock` and `make scan-shift-top` on route run 4; `make check-targets` on route run 3; `make flat-timing` on feab995 (route run 3); `make scan-shift` on route run 8
 
