@@ -120,7 +120,10 @@ ch-clean:
 # would rebuild the variant from synthesis, so only the do- steps run, and
 # only when the ECO's database is newer than the variant's GDS.
 # An ECO whose route stops on a pin without access point lists the pin's net
-# and runs again from the start (eco.tcl, DETAILED ROUTE).
+# and runs again from the start (eco.tcl, DETAILED ROUTE), up to eight times:
+# route run 19's rounds took three and four starts, and the first round of
+# its useful-skew ECO, which moved 448 cells, more than two. The list of such
+# nets stays while the database that the round repairs is older than it.
 # Two rounds: the first repairs on estimates for the nets it changes, which
 # read setup +5.1 ps where the extraction of route run 18's trial read
 # -87.1 ps (a repeater's 35-load net came out 96 ps slower once routed). The
@@ -137,11 +140,14 @@ CH_ECO_INPUTS = $(CH_FINAL_INPUTS) $(CH_HERE)/flow/mc_channel/eco.tcl \
 define ch_eco_round
 	@if [ ! -f $(CH_WORK)/results/asap7/mc_channel/$(1)/6_1_fill.odb ] || \
 	    [ $(2)/6_final.odb -nt $(CH_WORK)/results/asap7/mc_channel/$(1)/6_1_fill.odb ]; then \
-	  rm -f $(CH_WORK)/results/asap7/mc_channel/$(1)/6_0_eco_access.txt; \
-	  for attempt in 1 2 3 4; do \
+	  if [ $(2)/6_final.odb -nt $(CH_WORK)/results/asap7/mc_channel/$(1)/6_0_eco_access.txt ]; then \
+	    rm -f $(CH_WORK)/results/asap7/mc_channel/$(1)/6_0_eco_access.txt \
+	      $(CH_WORK)/logs/asap7/mc_channel/$(1)/6_0_eco_try*.log; \
+	  fi; \
+	  for attempt in 1 2 3 4 5 6 7 8; do \
 	    $(CH_MAKE) FLOW_VARIANT=$(1) CH_ECO_SOURCE=$(2) RUN_SCRIPT=$(CH_HERE)/flow/mc_channel/eco.tcl \
 	      RUN_LOG_NAME_STEM=6_0_eco run && break; \
-	    grep -q "FLW-1182" $(CH_WORK)/logs/asap7/mc_channel/$(1)/6_0_eco.log && [ $$attempt -lt 4 ] || exit 1; \
+	    grep -q "FLW-1182" $(CH_WORK)/logs/asap7/mc_channel/$(1)/6_0_eco.log && [ $$attempt -lt 8 ] || exit 1; \
 	    cp $(CH_WORK)/logs/asap7/mc_channel/$(1)/6_0_eco.log \
 	      $(CH_WORK)/logs/asap7/mc_channel/$(1)/6_0_eco_try$$attempt.log; \
 	  done; \

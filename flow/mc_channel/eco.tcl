@@ -12,6 +12,18 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(CH_ECO_SOURCE)/6_final.spef
 }
 
+# ESTIMATES OF CHANGED NETS
+# A least-squares fit of route run 19's final extraction (25,664 signal nets
+# of 5 um and more, routed lengths by layer and via counts) reads 7 to 16%
+# more capacitance per um of wire than the layer values (M2 0.197, M3 0.173,
+# M4 0.203 and M5 0.199 fF/um), and 17.7 ohm for each via from V1 to V3, which
+# a placement estimate leaves out: there the extraction's resistance is 1.5
+# times that of the layer values on nets of 5 to 100 um. Each round of route
+# run 19's ECO read +5.0 ps on the stock estimate and -64.7 and -81.1 ps once
+# extracted. The nets that the ECO changes are estimated with the signal
+# wire's values at those ratios.
+set_wire_rc -signal -resistance [expr {3.23151E-02 * 1.50}] -capacitance [expr {1.73323E-01 * 1.13}]
+
 # CONSTRAINTS
 # The project's SDC, read after the parasitics, so that the port budgets count
 # from the extracted mean clock arrival as in sign-off. The final stage's SDC
@@ -148,8 +160,12 @@ proc ::eco_centre {pins} {
 # Some leaves of the gated trees reach a few registers 30 to 55 um from the
 # rest of their group: clknet_4_0_0__077528_ runs from its BUFx12f at (39.0,
 # 115.6) um over 21 fF of wire down to line_buffer[0][1705] at (31.1, 71.0),
-# which sees 77 ps at TT. Each such leaf gets one more tree buffer at the
-# centre of its far registers, which then drives them alone.
+# which sees 77 ps at TT. Such far registers get a copy of their leaf's
+# buffer at their centre, fed from the leaf buffer's own input, which then
+# drives them alone. A buffer behind the leaf buffer, as in route run 19,
+# clocked them some 20 ps late: u_req_in.in_addr[23] then read 78.6 ps from
+# the mean of the port registers, over the port skew limit, and its port's
+# hold could no longer be mended.
 set clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
 
 # Far registers by leaf
@@ -159,12 +175,128 @@ foreach pin [sta::all_registers -clock_pins] {
     dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
-dict for {net pins} $far {
-  set centre [eco_centre $pins]
-  insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location $centre \
-    -buffer_name eco_clock_buffer -net_name eco_clock_net
-  utl::info FLW 1061 [format "Clock leaf %s: %d registers behind a %s at (%.1f, %.1f) um" \
-    $net [llength $pins] $clock_buffer {*}$centre]
+# Far registers of one leaf in groups within 20 um of a group's first
+# register: route run 19's first useful-skew round gave one copy to six
+# registers 65 um apart (eco_clock_copy_1, 82 ps with its wires), and
+# u_req_in.in_tag[4] was then clocked 140 ps after the mean.
+proc ::eco_clusters {pins} {
+  set clusters {}
+  foreach pin $pins {
+    lassign [eco_centre [list $pin]] x y
+    set placed 0
+    for {set i 0} {$i < [llength $clusters]} {incr i} {
+      lassign [lindex $clusters $i] cx cy members
+      if {abs($x - $cx) + abs($y - $cy) <= 20.0} {
+        lset clusters $i [list $cx $cy [concat $members [list $pin]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend clusters [list $x $y [list $pin]] }
+  }
+  return [lmap cluster $clusters {lindex $cluster 2}]
+}
+set copies 0
+dict for {net all_pins} $far {
+  foreach pins [eco_clusters $all_pins] {
+    set centre [eco_centre $pins]
+    set driver [sta::sta_to_db_inst [get_cells -of_objects \
+      [get_pins -of_objects [get_nets $net] -filter direction==output]]]
+    set inputs [lsearch -all -inline -not [lmap iterm [$driver getITerms] {
+      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : ""}}] ""]
+    if {![string match BUF* [[$driver getMaster] getName]] || [llength $inputs] != 1} {
+      # A leaf driven by a clock gate gets a buffer behind it
+      insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location $centre \
+        -buffer_name eco_clock_buffer -net_name eco_clock_net
+      utl::info FLW 1061 [format "Clock leaf %s: %d registers behind a %s at (%.1f, %.1f) um" \
+        $net [llength $pins] $clock_buffer {*}$centre]
+      continue
+    }
+    # Names that an earlier round has not taken
+    while {[$block findInst eco_clock_copy_$copies] ne "NULL" ||
+           [$block findNet eco_clock_copy_net_$copies] ne "NULL"} { incr copies }
+    set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_copy_$copies]
+    set copy_net [odb::dbNet_create $block eco_clock_copy_net_$copies]
+    $copy_net setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect [lindex $inputs 0] }
+      if {[$iterm isOutputSignal]} { $iterm connect $copy_net }
+    }
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign $centre cx cy
+    $copy setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+    $copy setPlacementStatus PLACED
+    incr copies
+    utl::info FLW 1061 [format "Clock leaf %s: %d registers behind a copy of %s at (%.1f, %.1f) um" \
+      $net [llength $pins] [$driver getName] {*}$centre]
+  }
+}
+
+# USEFUL SKEW
+# Most setup misses of route run 19's final database end at registers whose
+# own paths have time to spare: the worst, into u_txn_queues.staged_stale at
+# -52.1 ps, ends at a register whose outputs had 727 ps, and 96 of the first
+# 103 endpoints had more than 15 ps over their miss. Their launching
+# registers sit on leaves clocked 30 to 50 ps after theirs. Such a register
+# gets its clock from a buffer behind its leaf, in up to three steps, while
+# its outputs keep 15 ps over the step. Port registers keep their
+# clock (the port skew limit), as do clock gates, whose clock is that of
+# their registers.
+set skew_step 25.0
+set skew_out_margin 15.0
+set port_registers {}
+set port_inputs [lsearch -all -inline -not -glob [lmap port [all_inputs -no_clocks] {get_full_name $port}] scan_*]
+set port_outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] {get_full_name $port}] scan_*]
+foreach path_end [find_timing_paths -from [get_ports $port_inputs] -path_delay max \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [get_cells -quiet -of_objects [get_property $path_end endpoint]]] 1
+}
+foreach path_end [find_timing_paths -to [get_ports $port_outputs] -path_delay max \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+  set start [get_property [lindex [get_property $path_end points] 0] pin]
+  dict set port_registers [get_full_name [get_cells -quiet -of_objects $start]] 1
+}
+# Clock pin of each register
+set register_clocks {}
+foreach pin [sta::all_registers -clock_pins] {
+  dict set register_clocks [get_full_name [get_cells -of_objects $pin]] $pin
+}
+utl::info FLW 1191 "Useful skew: [dict size $port_registers] port registers keep their clock"
+for {set step 1} {$step <= 3} {incr step} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $::env(SETUP_SLACK_MARGIN) \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+  }
+  set leaves {}
+  foreach {name slack} $ends {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set cell [get_cells -of_objects $pin]
+    set cell_name [get_full_name $cell]
+    if {[dict exists $port_registers $cell_name] || ![dict exists $register_clocks $cell_name]} continue
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    set out ""
+    foreach q [get_pins -of_objects $cell -filter direction==output] {
+      set s [get_property $q slack_max]
+      if {$s ne "" && ($out eq "" || $s < $out)} { set out $s }
+    }
+    if {$out eq "" || $out < $skew_step + $skew_out_margin} continue
+    set clock [dict get $register_clocks $cell_name]
+    dict lappend leaves [get_full_name [get_nets -of_objects $clock]] $clock
+  }
+  if {![dict size $leaves]} break
+  set registers 0
+  dict for {net pins} $leaves {
+    insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [eco_centre $pins] \
+      -buffer_name eco_skew_buffer -net_name eco_skew_net
+    incr registers [llength $pins]
+  }
+  utl::info FLW 1190 "Useful skew, step $step: $registers registers on [dict size $leaves] leaves clocked later"
 }
 
 # REPAIR
@@ -177,6 +309,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 # run 7 it left a wbf_data input at 0.4 ps of setup behind an HB4xp67.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -max_buffer_percent 1 -verbose
+eco_figures repaired
 
 # SLEW LEFT BY REPAIR
 # repair_design judges a net by its Steiner tree, and leaves those whose
@@ -212,9 +345,13 @@ dict for {net names} $over {
 # Hold repair finds no buffer for some endpoints (RSZ-0064): on route run 7
 # the wbf_data pin registers, clocked 56 ps after the mean at FF, with 25 to
 # 40 ps of setup. Each endpoint still below zero gets a delay cell in the
-# slowest flavour that keeps SETUP_SLACK_MARGIN of setup; where none does,
-# the cell goes again, and a driver of that endpoint alone takes a slower
-# flavour.
+# slowest flavour that keeps SETUP_SLACK_MARGIN of setup through its pin. A
+# delay cell at the endpoint delays its setup paths too: on route run 19,
+# req_opcode[1] reached u_req_in.in_class[1] at -36.3 ps of hold straight into
+# an AO21's A1, with 32.1 ps of setup at the register but 68.6 ps through that
+# pin. So where the endpoint has too little setup, the cell goes to the next
+# input pin back along the hold path, up to six pins; where none serves, a
+# driver of that endpoint alone takes a slower flavour.
 regsub {_(L|R|SL)$} $::env(HOLD_DELAY_CELL) {} hold_cell
 set flavours {R L SL}
 proc ::eco_setup_kept {pin} {
@@ -223,6 +360,19 @@ proc ::eco_setup_kept {pin} {
 }
 proc ::eco_driver {pin} {
   return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter direction==output]
+}
+# Data input pins of the worst hold path to a pin, from the endpoint back
+proc ::eco_hold_pins {name} {
+  set pins {}
+  set path_end [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $name]] 0]
+  if {$path_end eq ""} { return $name }
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "input" && [get_cells -quiet -of_objects $pin] ne ""} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return [lrange [lreverse $pins] 0 5]
 }
 for {set round 1} {$round <= 3} {incr round} {
   # Names first: a pin's setup slack updates timing, which frees the path ends
@@ -233,24 +383,34 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set cells 0
   set swaps 0
+  set back 0
   foreach name $ends {
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || ![eco_setup_kept $pin]} continue
-    # Delay cell, slowest flavour first. Without names insert_buffer crashes
-    # (signal 11 in makeNewInstName).
-    insert_buffer -buffer_cell ${hold_cell}_[lindex $flavours 0] -load_pins $pin \
-      -buffer_name eco_hold_${round}_$cells -net_name eco_hold_net_${round}_$cells
-    set delay [get_cells -of_objects [eco_driver $pin]]
-    if {$delay eq ""} { utl::error FLW 1067 "No delay cell found ahead of $name" }
-    foreach flavour [lrange $flavours 1 end] {
-      if {[eco_setup_kept $pin]} break
-      replace_cell $delay ${hold_cell}_$flavour
+    if {$pin eq "" || [get_property $pin slack_min] eq "" || [get_property $pin slack_min] >= 0} continue
+    set placed 0
+    foreach candidate [eco_hold_pins $name] {
+      # A port on the path is no place for a cell
+      set cpin [get_pins -quiet $candidate]
+      if {$cpin eq "" || ![eco_setup_kept $cpin]} continue
+      # Delay cell, slowest flavour first. Without names insert_buffer crashes
+      # (signal 11 in makeNewInstName).
+      insert_buffer -buffer_cell ${hold_cell}_[lindex $flavours 0] -load_pins $cpin \
+        -buffer_name eco_hold_${round}_$cells -net_name eco_hold_net_${round}_$cells
+      set delay [get_cells -of_objects [eco_driver $cpin]]
+      if {$delay eq ""} { utl::error FLW 1067 "No delay cell found ahead of $candidate" }
+      foreach flavour [lrange $flavours 1 end] {
+        if {[eco_setup_kept $cpin]} break
+        replace_cell $delay ${hold_cell}_$flavour
+      }
+      if {[eco_setup_kept $cpin]} {
+        incr cells
+        if {$candidate ne $name} { incr back }
+        set placed 1
+        break
+      }
+      remove_buffers $delay
     }
-    if {[eco_setup_kept $pin]} {
-      incr cells
-      continue
-    }
-    remove_buffers $delay
+    if {$placed || ![eco_setup_kept $pin]} continue
 
     # Slower driver
     set driver [get_cells -quiet -of_objects [eco_driver $pin]]
@@ -266,7 +426,7 @@ for {set round 1} {$round <= 3} {incr round} {
       replace_cell $driver $master
     }
   }
-  utl::info FLW 1062 "Hold round $round: [llength $ends] endpoints short, $cells delay cells, $swaps slower drivers"
+  utl::info FLW 1062 "Hold round $round: [llength $ends] endpoints short, $cells delay cells ($back back along the path), $swaps slower drivers"
   if {!$cells && !$swaps} break
 }
 
