@@ -14,7 +14,7 @@ The pictures are the top after detailed routing in run thelxinoe_mc_route_4, of 
 
 The figures below come from main at the commit that last changed this section, and each names its run.
 
-**Not signed off.** Neither level gives SIGNOFF PASS. The partition of the present RTL has been laid out through detailed routing and the first round of its ECO (route run 19); the top has been taken to global routing on views of that partition before its ECO (run thelxinoe_mc_grt_14). Release 1.0 has not been made.
+**Not signed off.** Neither level gives SIGNOFF PASS. The partition of the present RTL has been laid out through detailed routing and two runs of its two-round ECO (route run 19); the top has been taken to global routing on views of that partition before its ECO (run thelxinoe_mc_grt_14). Release 1.0 has not been made.
 
 RTL changes since route run 16, each with a bench case that fails on the RTL before it:
 
@@ -32,24 +32,25 @@ Layout of the present RTL:
 - Route run 19 (RTL and flow of 8fab420) took the partition from synthesis to its final stage: no overflow, setup +3.9 ps at SS and hold -38.7 ps at FF (221 port registers) on global routes, detailed routing clean after eight passes in 33 minutes on 12 threads, and on extracted parasitics setup -52.1 ps at SS (103 endpoints) and hold -41.0 ps at FF (197) before the ECO (runs/mc_channel_route_19.rst).
 - The ECO now runs in two rounds, the second on the first's extraction, since the first round's estimates read setup +5.0 ps where its extraction read -64.7 ps. Its route no longer stalls: route run 18's 3,465 violations came from a second route in the same session after DRT-1231, and the ECO now starts again instead (runs/mc_channel_route_18.rst). The first round of route run 19 routed clean and left two open nets, which the second round joins.
 - The ECO's second round routed clean too. Its final report reads setup -81.1 ps at SS (145 endpoints) and hold -20.1 ps at FF (7): each round's repair reads +5 ps on estimates and its extraction 70 to 86 ps worse, through BUFx24 repeaters that `repair_design` puts on high-fanout nets, so more rounds do not converge (runs/mc_channel_route_19.rst).
-- The top went to global routing on views of route run 19's final stage before the ECO (run thelxinoe_mc_grt_14): no overflow, hold met at FF, and setup -23.6 ps at SS only on the recovery of `mc_rst_n` into its synchronizer.
+- A second ECO (f616ae4) on route run 19's final database estimates the nets it changes with wire values fitted to the extraction (resistance x1.5, capacitance x1.13), clocks 190 capture registers later behind buffers on their leaves where their outputs have time (useful skew; port registers and clock gates keep their clock), feeds far registers of a clock leaf from a copy of the leaf buffer, and puts a hold delay cell at the first pin back along the hold path that keeps setup. Its second round reads setup -48.9 ps at SS on 24 endpoints (total -340.0 ps, against -1,779.3 ps before the ECO) and hold -56.8 ps at FF on 4, its estimates 30 ps optimistic instead of 70 to 86. The hold misses are port registers: the first round gave one clock copy to six registers 65 um apart, which clocked `u_req_in.in_tag[4]` 140 ps after the mean, and the `wbf_data` pin registers are clocked after the mean at FF but before it at SS, a window that delay cells cannot fit (runs/mc_channel_route_19.rst).
+- The top went to global routing on views of route run 19's final stage before the ECO (run thelxinoe_mc_grt_14): no overflow, hold met at FF, and setup -23.6 ps at SS only on the recovery of `mc_rst_n` into its synchronizer. A detailed route of that database (`make top-route TOP_CH_ODB=`, 4 threads) read 45,768 violations after its first pass, and was stopped in its second pass after about 3.5 hours, with no result.
 
 Route run 16, on the RTL of f816803, is the last partition with sign-off figures on a routed database: setup -38.4 ps at SS, output setup -4.7 ps, hold -10.3 ps at FF and 23 slew pins on one net, with routing, drc (52 windows), lvs and clocks passing (runs/mc_channel_route_16.rst). Route runs 9 to 19 and their trials are in runs/.
 
 Runs and commits behind the figures:
 
 - RTL and bench: `signoff run signoff/thelxinoe_mc.toml --only lock,design,bench,coverage -j 2` on b065a2e (bench 17 of 17, coverage 99.9% of lines and 99.4% of branches; SIGNOFF PARTIAL, mutants not run); bench runs with seeds 1 to 12 and the default seed on 8fab420, outside sign-off; `.ci/run` on 1c19d22 (ran to its end with no make error; its function sign-off had mutants open at 25 of 30); `make formal`, `make model-test` and `make model` on 60542e9
-- partition layout: route run 19 (8fab420, synthesis to the final stage; ECO on the flow of e109a42 to 7017a34); route run 18 (4dae168) and its ECO trial on e109a42; route run 16 (the ECO on 121029a, report again on f816803)
+- partition layout: route run 19 (8fab420, synthesis to the final stage; ECO on the flow of e109a42 to 7017a34; second ECO on f616ae4, its first round before that commit's grouping of far registers); route run 18 (4dae168) and its ECO trial on e109a42; route run 16 (the ECO on 121029a, report again on f816803)
 - top layout: run thelxinoe_mc_grt_14 (8fab420, synthesis to global routing); run thelxinoe_mc_grt_12 (f816803); route run 4 (6acfda7), the last routed top
-- partition sign-off: `signoff run signoff/mc_channel.toml --record -j 4` on 1c19d22 (route run 19's second ECO round), stopped in its mutant check at the landing mark after 65 minutes, so with no verdict and no row in runs/signoff.csv; mutants, goals, levels and record did not run. Lock, design, size, structure, placement, grid, crossings, lvs, parasitics, corners, equiv, exceptions, constrained, sdc, coverage, bench, power, ir, routing, rtl, gatesim and drc passed. Slack failed on setup (-81.1 ps at SS) and hold (-19.7 ps at FF, -16.6 ps at TT, -9.6 ps at SS), and clocks failed on port skew (78.6 ps against 55.6 ps at SS on 6 port registers) and clock-pin slew at TT (74.1 ps on 11 pins). Electrical and the output setup item failed only on their stale pending rows, which are now removed; `signoff run signoff/mc_channel.toml -j 4` on f816803 (route run 16's ECO database); `signoff run signoff/mc_channel.toml --record -j 4` on 6028c52 (route run 7)
+- partition sign-off: `signoff run signoff/mc_channel.toml --only slack,clocks,electrical -j 4` on f616ae4 (route run 19's second ECO, its second round): slack OPEN under its pending rows (setup -48.9 ps at SS on 24 endpoints; hold -68.5 ps at SS on 1, -56.1 ps at TT on 2, -56.5 ps at FF on 4, `req_tag[4]` into `u_req_in.in_tag[4]`), electrical FAIL on 2 data pins over the 320 ps slew limit (369.1 ps at `u_rd_path.ret_tag[2]`), clocks OPEN under their pending rows (port skew 81.8 ps against 55.6 ps at SS on 5 port registers, `u_req_in.in_tag[4]`; clock-pin slew 63.2 ps at TT on 6 pins); the other checks were not run on this database; `signoff run signoff/mc_channel.toml --record -j 4` on 1c19d22 (route run 19's first ECO, its second round), stopped in its mutant check at the landing mark after 65 minutes, so with no verdict and no row in runs/signoff.csv; mutants, goals, levels and record did not run. Lock, design, size, structure, placement, grid, crossings, lvs, parasitics, corners, equiv, exceptions, constrained, sdc, coverage, bench, power, ir, routing, rtl, gatesim and drc passed. Slack failed on setup (-81.1 ps at SS) and hold (-19.7 ps at FF, -16.6 ps at TT, -9.6 ps at SS), and clocks failed on port skew (78.6 ps against 55.6 ps at SS on 6 port registers) and clock-pin slew at TT (74.1 ps on 11 pins). Electrical and the output setup item failed only on their stale pending rows, which are now removed; `signoff run signoff/mc_channel.toml -j 4` on f816803 (route run 16's ECO database); `signoff run signoff/mc_channel.toml --record -j 4` on 6028c52 (route run 7)
 - top sign-off: `signoff run signoff/thelxinoe_mc.toml --record -j 8` on 6ba2ef5 (route run 3); on 6acfda7 (route run 4) stopped with the machine after 14 checks
 - own checks: `make check-floorplan-selftest` and `make top-check-floorplan` (the top's pin placement database built from the partition's CI placement, on b4846eb); `make top-clock` and `make scan-shift-top` on route run 4; `make check-targets` on route run 3; `make flat-timing` on feab995 (route run 3); `make scan-shift` on route run 8
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, partition | positive | present RTL: +3.9 ps on global routes, -52.1 ps on extraction before the ECO (route run 19), -64.7 ps after the ECO's first round; RTL of f816803: -38.4 ps at SS in sign-off (104 endpoints), output setup -4.7 ps | route run 19 (flow's own timing); sign-off on route run 16's ECO database |
-| Hold at FF, partition | positive | present RTL: -41.0 ps at FF on extraction before the ECO (197 endpoints, route run 19), -35.0 ps after its first round (24); RTL of f816803: -10.3 ps in sign-off (13 endpoints) | route run 19 (flow's own timing); sign-off on route run 16's ECO database |
-| Slew, partition | 320 ps | no pin over on the present RTL (route run 19, second ECO round) | sign-off electrical check on 1c19d22 |
+| Setup at SS, partition | positive | present RTL: +3.9 ps on global routes, -52.1 ps on extraction before the ECO (route run 19), -48.9 ps on 24 endpoints after the second ECO's second round; RTL of f816803: -38.4 ps at SS in sign-off (104 endpoints), output setup -4.7 ps | route run 19 (flow's own timing); sign-off on route run 16's ECO database |
+| Hold at FF, partition | positive | present RTL: -41.0 ps at FF on extraction before the ECO (197 endpoints, route run 19), -56.8 ps on 4 after the second ECO's second round; RTL of f816803: -10.3 ps in sign-off (13 endpoints) | route run 19 (flow's own timing); sign-off on route run 16's ECO database |
+| Slew, partition | 320 ps | 2 data pins over, 369.1 ps at SS (route run 19, second ECO); none over after the first ECO | sign-off electrical check on f616ae4 and on 1c19d22 |
 | Setup at SS, top | positive | -23.6 ps on global routes, only the recovery of `mc_rst_n` into its synchronizer (2 endpoints), on views of the partition before its ECO | run thelxinoe_mc_grt_14 (flow's own timing) |
 | Hold, top | positive | func +5.4 ps at FF on global routes on views of the partition before its ECO; shift -33.3 ps at SS on an earlier trial's global routes | runs thelxinoe_mc_grt_14 and thelxinoe_mc_grt_6 (flow's own timing) |
 | Router violations | none | partition: 0 after detailed routing and 0 after the ECO's first round on the present RTL (route run 19); top not routed on the present RTL | route run 19 |
@@ -91,8 +92,8 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
-- the layout of the present RTL at both levels: the partition's setup and hold after the ECO on route run 19 (its repairs need parasitics that match the routed nets), and the top's tree, routing, ECO and sign-off on views of the partition's final database
-- the partition's routed slack and slew: on the present RTL the ECO's repairs on estimates read 60 to 90 ps better than their own extraction at SS, so setup closure needs repair on extracted parasitics or estimates that match the routed nets; the run record check fails until a run with `--record` writes runs/signoff.csv again
+- the layout of the present RTL at both levels: the partition's setup and hold after the ECO on route run 19 (the `snoop_room` and `issue_entry` paths into `u_txn_queues.stale`, and the port registers' clock, which needs the same balance to the mean at SS and FF, a change of the tree stage), and the top's tree, routing, ECO and sign-off on views of the partition's final database
+- the partition's routed slack, slew (2 data pins) and clocks (port skew, clock-pin slew at TT): with the fitted wire values the ECO's estimates still read about 30 ps better than their extraction at SS; the run record check fails until a run with `--record` writes runs/signoff.csv again
 - the top's mutants: 25 of 30 over all modules on the present RTL (`.ci/run` on 1c19d22) as on 60542e9, one short of 26. The `dram_rules` run now catches survivors 27 and 28 of the draw on 85b3370, in the new hold logic. Survivor 5 reads slot 8 of the return slots for subchannel 0, which only subchannel 1 requests ever take, so no input reaches it (by reading, with no proof); 0 and 8 are unreachable by the unit proofs `own_cache_fill` and `wr_path_line_read`, 14 is a write-buffer slot above the 45 that can ever be in use (specification, Write buffer), and 15 (`u_wbuf3.u_low`'s chip enable held on) only writes the holding register's line again into its own slot. No bench case can catch any of the five, so the bench stays at 25 on this draw
 - the top's slew after the tree (the SRAM clock drivers' inputs fed over about 210 um by each half's SRAM tap), the SRAM lead, and the M7 trunk rule, last judged on earlier RTL
 - both die-area goals, which the outline at 58% misses since `QUEUE_DEPTH` 5 (the present RTL adds about 4% of cell area to the partition)
@@ -109,7 +110,8 @@ Weaknesses found and not mended:
 - The bank and turnaround holds are registered, so a core `RD` that is already legal can leave one or two cycles after a hold starts.
 - The beats of a line do not always leave the partition in consecutive cycles (a write-back reading the return buffer, or no return credit, holds beat 1); Interface says only that they leave in order.
 - The hold of a waited-on core write is checked in one case of the `ordering` run, which writes without a probe; its probe read and its write from a return slot have no bench case, and the DDR5 model's running bank-hold check covers I/O writes only.
-- The ECO's hold repair leaves 8 endpoints short at FF in each round (RSZ-0064 and setup kept), and its slow-corner estimates for the nets it changes are optimistic by tens of ps.
+- The ECO's hold repair cannot fit the windows of port registers whose clock is late against the mean at FF and early at SS (a delay cell adds 2.5 times as much at SS as at FF), and its slow-corner estimates for the nets it changes are still about 30 ps optimistic with the fitted wire values.
+- The ECO's useful skew is judged on estimates for the new clock nets, and its clock copies on a routed clock tree can add long input wires; route run 19's second ECO was not compared with a run without them.
 - The partition's resumed route (`route_resume.tcl`) still retries in the same session after DRT-1231, which left the ECO's stalled route; it was not used on route run 19.
 - Earlier listed and still open: write-buffer slots 43 and 44 are not reached by any run (the write-buffer fill takes slot 42 in every channel), `RELEASE_RESERVE` never binds in the bench, the DRAM model does not flag a read overtaking a write, and the write-buffer slot count rests on pipeline constants.
 
