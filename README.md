@@ -39,7 +39,7 @@ Route run 16, on the RTL of f816803, is the last partition with sign-off figures
 
 Runs and commits behind the figures:
 
-- RTL and bench: `signoff run signoff/thelxinoe_mc.toml --only lock,design,bench,coverage -j 2` on b065a2e (bench 17 of 17, coverage 99.9% of lines and 99.4% of branches; SIGNOFF PARTIAL, mutants not run); bench runs with seeds 1 to 12 and the default seed on 8fab420, outside sign-off; `.ci/run` on 1c19d22 (ran to its end with no make error; its function sign-off had mutants open at 25 of 30); `make formal`, `make model-test` and `make model` on 60542e9
+- RTL and bench: `signoff run signoff/thelxinoe_mc.toml --only lock,design,bench,coverage -j 2` on b065a2e (bench 17 of 17, coverage 99.9% of lines and 99.4% of branches; SIGNOFF PARTIAL, mutants not run); bench runs with seeds 1 to 12 and the default seed on 8fab420, outside sign-off; `.ci/run` on a clean clone of 8bae27e with an empty HOME (exit code 0; its function sign-off: design, bench 17 of 17 and coverage pass, mutants open at 25 of 30 with the same five survivors and control passing; its step that tries survivors for differences no output uses was killed (yosys exited with -9) while the top's detailed route held 20 GB beside it, so no survivor was judged equivalent); `make formal`, `make model-test` and `make model` on 60542e9
 - partition layout: route run 19 (8fab420, synthesis to the final stage; ECO on the flow of e109a42 to 7017a34; second ECO on f616ae4, its first round before that commit's grouping of far registers); route run 18 (4dae168) and its ECO trial on e109a42; route run 16 (the ECO on 121029a, report again on f816803)
 - top layout: run thelxinoe_mc_grt_14 (8fab420, synthesis to global routing); run thelxinoe_mc_grt_12 (f816803); route run 4 (6acfda7), the last routed top
 - partition sign-off: `signoff run signoff/mc_channel.toml --only slack,clocks,electrical -j 4` on f616ae4 (route run 19's second ECO, its second round): slack OPEN under its pending rows (setup -48.9 ps at SS on 24 endpoints; hold -68.5 ps at SS on 1, -56.1 ps at TT on 2, -56.5 ps at FF on 4, `req_tag[4]` into `u_req_in.in_tag[4]`), electrical FAIL on 2 data pins over the 320 ps slew limit (369.1 ps at `u_rd_path.ret_tag[2]`), clocks OPEN under their pending rows (port skew 81.8 ps against 55.6 ps at SS on 5 port registers, `u_req_in.in_tag[4]`; clock-pin slew 63.2 ps at TT on 6 pins); the other checks were not run on this database; `signoff run signoff/mc_channel.toml --record -j 4` on 1c19d22 (route run 19's first ECO, its second round), stopped in its mutant check at the landing mark after 65 minutes, so with no verdict and no row in runs/signoff.csv; mutants, goals, levels and record did not run. Lock, design, size, structure, placement, grid, crossings, lvs, parasitics, corners, equiv, exceptions, constrained, sdc, coverage, bench, power, ir, routing, rtl, gatesim and drc passed. Slack failed on setup (-81.1 ps at SS) and hold (-19.7 ps at FF, -16.6 ps at TT, -9.6 ps at SS), and clocks failed on port skew (78.6 ps against 55.6 ps at SS on 6 port registers) and clock-pin slew at TT (74.1 ps on 11 pins). Electrical and the output setup item failed only on their stale pending rows, which are now removed; `signoff run signoff/mc_channel.toml -j 4` on f816803 (route run 16's ECO database); `signoff run signoff/mc_channel.toml --record -j 4` on 6028c52 (route run 7)
@@ -69,7 +69,7 @@ Runs and commits behind the figures:
 | Throughput, worst channel | at most 2.0 cycles per line | 2.000 on the read and write streams, 2.164 with refresh counted, 9.494 mixed | sign-off bench on b065a2e (run `+test=workload`) |
 | Coverage, lines and branches | 90% | 99.9% and 99.4% | sign-off `coverage` on b065a2e |
 | Mutants caught, partition | 26 of 30, 14 of 20 | not run on the present RTL; 26 of 30 and 15 of 20 on 5160c8c | `--only design,bench,mutants -j 2` of mc_channel on 5160c8c |
-| Mutants caught, top | 26 of 30, 14 of 20 | 25 of 30, control passing, with the survivors of 60542e9 (15 of 20 there) | sign-off `mutants` in `.ci/run` on 1c19d22 (10 minutes) |
+| Mutants caught, top | 26 of 30, 14 of 20 | 25 of 30, with the survivors of 60542e9 (control 15 of 20 there) | sign-off `mutants` in `.ci/run` on 8bae27e (17 minutes) |
 | Synthesized size, partition | 109,500 cells (1.5 x 73,000) | 92,016 cells in all (13,087.3 um2) | route run 19's synthesis |
 | Synthesized size, top | 93,000 cells (1.5 x 62,000) | 85,621 cells in all (sign-off `size` passes) | `signoff run --only size` on the top's synthesis of the RTL of e22c1e8 |
 
