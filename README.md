@@ -33,7 +33,7 @@ Layout of the present RTL:
 - The ECO now runs in two rounds, the second on the first's extraction, since the first round's estimates read setup +5.0 ps where its extraction read -64.7 ps. Its route no longer stalls: route run 18's 3,465 violations came from a second route in the same session after DRT-1231, and the ECO now starts again instead (runs/mc_channel_route_18.rst). The first round of route run 19 routed clean and left two open nets, which the second round joins.
 - The ECO's second round routed clean too. Its final report reads setup -81.1 ps at SS (145 endpoints) and hold -20.1 ps at FF (7): each round's repair reads +5 ps on estimates and its extraction 70 to 86 ps worse, through BUFx24 repeaters that `repair_design` puts on high-fanout nets, so more rounds do not converge (runs/mc_channel_route_19.rst).
 - A second ECO (f616ae4) on route run 19's final database estimates the nets it changes with wire values fitted to the extraction (resistance x1.5, capacitance x1.13), clocks 190 capture registers later behind buffers on their leaves where their outputs have time (useful skew; port registers and clock gates keep their clock), feeds far registers of a clock leaf from a copy of the leaf buffer, and puts a hold delay cell at the first pin back along the hold path that keeps setup. Its second round reads setup -48.9 ps at SS on 24 endpoints (total -340.0 ps, against -1,779.3 ps before the ECO) and hold -56.8 ps at FF on 4, its estimates 30 ps optimistic instead of 70 to 86. The hold misses are port registers: the first round gave one clock copy to six registers 65 um apart, which clocked `u_req_in.in_tag[4]` 140 ps after the mean, and the `wbf_data` pin registers are clocked after the mean at FF but before it at SS, a window that delay cells cannot fit (runs/mc_channel_route_19.rst).
-- The top went to global routing on views of route run 19's final stage before the ECO (run thelxinoe_mc_grt_14): no overflow, hold met at FF, and setup -23.6 ps at SS only on the recovery of `mc_rst_n` into its synchronizer. A detailed route of that database (`make top-route TOP_CH_ODB=`, 4 threads) read 45,768 violations after its first pass, and was stopped in its second pass after about 3.5 hours, with no result.
+- The top went to global routing on views of route run 19's final stage before the ECO (run thelxinoe_mc_grt_14): no overflow, hold met at FF, and setup -23.6 ps at SS only on the recovery of `mc_rst_n` into its synchronizer. A detailed route of that database (`make top-route TOP_CH_ODB=`, 4 threads) read 45,768 violations after its first pass and 6,073 after its second, and was stopped in its third pass after about four hours, with no routed database.
 
 Route run 16, on the RTL of f816803, is the last partition with sign-off figures on a routed database: setup -38.4 ps at SS, output setup -4.7 ps, hold -10.3 ps at FF and 23 slew pins on one net, with routing, drc (52 windows), lvs and clocks passing (runs/mc_channel_route_16.rst). Route runs 9 to 19 and their trials are in runs/.
 
