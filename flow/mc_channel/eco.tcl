@@ -341,14 +341,16 @@ set_max_transition 320 [current_design]
 # HOLD LEFT BY REPAIR
 # Hold repair finds no buffer for some endpoints (RSZ-0064): on route run 7
 # the wbf_data pin registers, clocked 56 ps after the mean at FF, with 25 to
-# 40 ps of setup. Each endpoint still below zero gets a delay cell in the
-# slowest flavour that keeps SETUP_SLACK_MARGIN of setup through its pin. A
-# delay cell at the endpoint delays its setup paths too: on route run 19,
-# req_opcode[1] reached u_req_in.in_class[1] at -36.3 ps of hold straight into
-# an AO21's A1, with 32.1 ps of setup at the register but 68.6 ps through that
-# pin. So where the endpoint has too little setup, the cell goes to the next
-# input pin back along the hold path, up to six pins; where none serves, a
-# driver of that endpoint alone takes a slower flavour.
+# 40 ps of setup. Each endpoint still within HOLD_SLACK_MARGIN gets a delay
+# cell in the slowest flavour that keeps SETUP_SLACK_MARGIN of setup through
+# its pin. Endpoints that repair left just above zero count too: on route
+# run 20 it left u_wr_path.pin_data[15] at +0.1 ps, which sign-off read at
+# -0.8 ps. A delay cell at the endpoint delays its setup paths too: on route
+# run 19, req_opcode[1] reached u_req_in.in_class[1] at -36.3 ps of hold
+# straight into an AO21's A1, with 32.1 ps of setup at the register but
+# 68.6 ps through that pin. So where the endpoint has too little setup, the
+# cell goes to the next input pin back along the hold path, up to six pins;
+# where none serves, a driver of that endpoint alone takes a slower flavour.
 regsub {_(L|R|SL)$} $::env(HOLD_DELAY_CELL) {} hold_cell
 set flavours {R L SL}
 proc ::eco_setup_kept {pin} {
@@ -374,7 +376,7 @@ proc ::eco_hold_pins {name} {
 for {set round 1} {$round <= 3} {incr round} {
   # Names first: a pin's setup slack updates timing, which frees the path ends
   set ends {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
                       -group_path_count 100000 -endpoint_path_count 1] {
     lappend ends [get_full_name [get_property $path_end endpoint]]
   }
@@ -383,7 +385,8 @@ for {set round 1} {$round <= 3} {incr round} {
   set back 0
   foreach name $ends {
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin slack_min] eq "" || [get_property $pin slack_min] >= 0} continue
+    if {$pin eq "" || [get_property $pin slack_min] eq "" ||
+        [get_property $pin slack_min] >= $::env(HOLD_SLACK_MARGIN)} continue
     set placed 0
     foreach candidate [eco_hold_pins $name] {
       # A port on the path is no place for a cell
