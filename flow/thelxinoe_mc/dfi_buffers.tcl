@@ -132,3 +132,5 @@ foreach item [lsort -integer -index 0 $items] {
 }
 utl::info FLW 983 [format "DFI band: %d cells in %d of %d rows, at most %.3f um from their pins, %d over two cell widths" \
   [llength $items] [dict size $used] [llength $rows] [expr {double($worst) / $dbu}] $far]
+
+source [file join [file dirname [info script]] reset_sync.tcl]
