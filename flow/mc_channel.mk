@@ -59,7 +59,7 @@ define ch_stamp
 	    if [ $$stage = resize ]; then \
 	      rm -f $(CH_RESULTS)/3_4_place_resized.odb $(CH_RESULTS)/3_5_place_dp.odb \
 	        $(CH_RESULTS)/3_place.odb $(CH_RESULTS)/3_place.sdc; \
-	    elif [ $$stage = eco ]; then rm -rf $(CH_ECO_FIRST_RESULTS) $(CH_ECO_RESULTS); \
+	    elif [ $$stage = eco ]; then rm -rf $(CH_ECO_FIRST_RESULTS) $(CH_ECO_SECOND_RESULTS) $(CH_ECO_RESULTS); \
 	    elif [ $$stage = droute ]; then \
 	      rm -rf $(CH_SNAPSHOTS) $(CH_RESULTS)/5_2_route.odb $(CH_RESULTS)/5_3_fillcell.odb \
 	        $(CH_RESULTS)/5_route.odb $(CH_RESULTS)/5_route.sdc; \
@@ -125,19 +125,23 @@ ch-clean:
 # route run 19's rounds took three and four starts, and the first round of
 # its useful-skew ECO, which moved 448 cells, more than two. The list of such
 # nets stays while the database that the round repairs is older than it.
-# Two rounds: the first repairs on estimates for the nets it changes, which
+# Three rounds: the first repairs on estimates for the nets it changes, which
 # read setup +5.1 ps where the extraction of route run 18's trial read
 # -87.1 ps (a repeater's 35-load net came out 96 ps slower once routed). The
-# second repairs the first's database on its own extraction.
+# second repairs the first's database on its own extraction, and the third
+# the second's, where it also takes out delay cells that paths short of setup
+# no longer need for hold (CH_ECO_TRIM, eco.tcl).
 CH_ECO_VARIANT ?= eco
 CH_ECO_FIRST ?= eco1
+CH_ECO_SECOND ?= eco2
 CH_ECO_RESULTS = $(CH_WORK)/results/asap7/mc_channel/$(CH_ECO_VARIANT)
 CH_ECO_LOGS = $(CH_WORK)/logs/asap7/mc_channel/$(CH_ECO_VARIANT)
 CH_ECO_FIRST_RESULTS = $(CH_WORK)/results/asap7/mc_channel/$(CH_ECO_FIRST)
+CH_ECO_SECOND_RESULTS = $(CH_WORK)/results/asap7/mc_channel/$(CH_ECO_SECOND)
 CH_ECO_INPUTS = $(CH_FINAL_INPUTS) $(CH_HERE)/flow/mc_channel/eco.tcl \
   $(CH_HERE)/flow/common/eco_near_pins.tcl
 
-# $(1): variant, $(2): results of the database that it repairs
+# $(1): variant, $(2): results of the database that it repairs, $(3): settings
 define ch_eco_round
 	@if [ ! -f $(CH_WORK)/results/asap7/mc_channel/$(1)/6_1_fill.odb ] || \
 	    [ $(2)/6_final.odb -nt $(CH_WORK)/results/asap7/mc_channel/$(1)/6_1_fill.odb ]; then \
@@ -146,7 +150,7 @@ define ch_eco_round
 	      $(CH_WORK)/logs/asap7/mc_channel/$(1)/6_0_eco_try*.log; \
 	  fi; \
 	  for attempt in 1 2 3 4 5 6 7 8; do \
-	    $(CH_MAKE) FLOW_VARIANT=$(1) CH_ECO_SOURCE=$(2) RUN_SCRIPT=$(CH_HERE)/flow/mc_channel/eco.tcl \
+	    $(CH_MAKE) FLOW_VARIANT=$(1) CH_ECO_SOURCE=$(2) $(3) RUN_SCRIPT=$(CH_HERE)/flow/mc_channel/eco.tcl \
 	      RUN_LOG_NAME_STEM=6_0_eco run && break; \
 	    grep -q "FLW-1182" $(CH_WORK)/logs/asap7/mc_channel/$(1)/6_0_eco.log && [ $$attempt -lt 8 ] || exit 1; \
 	    cp $(CH_WORK)/logs/asap7/mc_channel/$(1)/6_0_eco.log \
@@ -171,7 +175,8 @@ endef
 ch-eco: ch-final
 	$(call ch_stamp,eco,$(CH_ECO_INPUTS),eco,END)
 	$(call ch_eco_round,$(CH_ECO_FIRST),$(CH_RESULTS))
-	$(call ch_eco_round,$(CH_ECO_VARIANT),$(CH_ECO_FIRST_RESULTS))
+	$(call ch_eco_round,$(CH_ECO_SECOND),$(CH_ECO_FIRST_RESULTS))
+	$(call ch_eco_round,$(CH_ECO_VARIANT),$(CH_ECO_SECOND_RESULTS),CH_ECO_TRIM=1)
 
 # VIEWS
 # The partition's hand-off views, from its final database after the ECO

@@ -94,7 +94,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH_INPUTS) \
 TOP_PLACE_INPUTS = $(TOP_FLOORPLAN_INPUTS) \
   $(TOP_HERE)/flow/thelxinoe_mc/pins.tcl $(TOP_HERE)/flow/thelxinoe_mc/scan_stitch.tcl \
   $(TOP_HERE)/flow/scripts/scan_stitch.tcl $(TOP_HERE)/flow/thelxinoe_mc/report_place.tcl \
-  $(TOP_HERE)/flow/thelxinoe_mc/dfi_buffers.tcl
+  $(TOP_HERE)/flow/thelxinoe_mc/dfi_buffers.tcl $(TOP_HERE)/flow/thelxinoe_mc/reset_sync.tcl
 TOP_CTS_INPUTS = $(TOP_PLACE_INPUTS) $(TOP_VIEW_FILES) \
   $(TOP_HERE)/flow/common/set_rc.tcl $(TOP_HERE)/flow/thelxinoe_mc/clock_trunk.tcl \
   $(TOP_HERE)/flow/thelxinoe_mc/cts.tcl $(TOP_HERE)/flow/thelxinoe_mc/sram_clock.tcl \

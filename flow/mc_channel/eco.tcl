@@ -292,6 +292,53 @@ for {set step 1} {$step <= 3} {incr step} {
   utl::info FLW 1190 "Useful skew, step $step: $registers registers on [dict size $leaves] leaves clocked later"
 }
 
+# DELAY CELLS ON SHORT SETUP PATHS
+# In the last round only (CH_ECO_TRIM). Delay cells that the tree, global
+# routing and earlier rounds added on estimates can leave more hold than a
+# path needs once it is routed: after route run 21's second round, wbf_data[8]
+# reached its pin register through five delay cells, at -21.6 ps of setup at
+# SS and +24.3 ps of hold at FF. A delay cell on a path short of setup is
+# taken out where its endpoint keeps HOLD_SLACK_MARGIN of hold without it,
+# and put back at its place otherwise.
+if {[info exists ::env(CH_ECO_TRIM)]} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path_end endpoint]]
+  }
+  set trimmed 0
+  set kept 0
+  foreach name $ends {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set delays {}
+    foreach point [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] points] {
+      set out [get_property $point pin]
+      if {[get_property $out direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $out]
+      if {$cell ne "" && [string match HB* [get_property $cell ref_name]]} { lappend delays $cell }
+    }
+    foreach delay $delays {
+      if {[get_property $pin slack_max] >= 0} break
+      set master [get_property $delay ref_name]
+      set location [eco_centre [get_pins -of_objects $delay -filter direction==output]]
+      set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $delay -filter direction==output]] \
+        -filter direction==input]
+      set delay_name [get_full_name $delay]
+      remove_buffers $delay
+      if {[get_cells -quiet $delay_name] ne ""} continue
+      if {[get_property $pin slack_min] >= $::env(HOLD_SLACK_MARGIN)} {
+        incr trimmed
+        continue
+      }
+      insert_buffer -buffer_cell $master -load_pins $loads -location $location \
+        -buffer_name eco_trim_kept -net_name eco_trim_kept_net
+      incr kept
+    }
+  }
+  utl::info FLW 1192 "Delay cells on [llength $ends] endpoints short of setup: $trimmed taken out, $kept put back"
+}
+
 # REPAIR
 # The nets that repair buffers are routed again, in the west half at up to
 # three times their half-perimeter (net11634: 73 um across, 38 fF of wire),
