@@ -98,3 +98,7 @@ mc_channel_route_20,mc_channel,6_final,-0.0145,-0.0679,-0.0119,0,0,25350,92047,2
 thelxinoe_mc_grt_15,thelxinoe_mc,5_1_grt,-0.0308,-0.0615,0.0047,0,,188408,85187,60f6413,present RTL (52ed1da) synthesis to global routing on views of route run 20 final stage before its ECO; no overflow; setup misses only mc_rst_n recovery into u_rst_sync (2 endpoints); hold met at FF; not routed
 mc_channel_route_20_eco,mc_channel,6_final,0.0022,0.0,0.0001,0,0,25350,92047,25828d3,route run 20 final database with the two-round ECO; round 1 -23.8 ps setup (24 endpoints) / +0.2 ps hold at FF extracted against +5.0 ps estimated (242 cells; routed clean on its first start); round 2 +2.2 ps setup / +0.1 ps hold at FF extracted (34 cells; routed clean on its second start after FLW-1182)
 thelxinoe_mc_grt_16,thelxinoe_mc,5_1_grt,-0.0234,-0.0468,0.0047,0,,188408,85187,60b1c72,present RTL from the tree to global routing on views of route run 20 after its ECO; no overflow; setup misses only mc_rst_n recovery into u_rst_sync (2 endpoints); hold met at FF; not routed
+mc_channel_route_21,mc_channel,6_final,-0.0099,-0.0440,-0.0115,0,0,25350,92047,b6c3159,present RTL (52ed1da) from an empty build folder on route run 20's flow; synthesis to global routing repeat route run 20 exactly (GRT +5.0 ps / -14.2 ps at FF; no overflow); detailed route 0 after 9 passes (28 min; 12 threads); final stage extracted -9.9 ps (10 endpoints) / -11.5 ps at FF (86); before the ECO
+thelxinoe_mc_grt_17,thelxinoe_mc,5_1_grt,0.0055,0.0,0.0060,0,,188408,85187,7584c65,present RTL synthesis to global routing with the reset synchronizers beside their pins; views of route run 21 before detailed routing; mc_rst_n recovery met; no overflow; not routed
+mc_channel_route_21_eco,mc_channel,6_final,-0.0061,-0.0148,0.0045,0,0,25350,92047,3f1acb4,route run 21 final database with the three-round ECO; round 1 -23.0 ps (67) / -2.4 ps at FF; round 2 -21.5 ps (19) / +3.7 ps; round 3 (delay cells trimmed on short setup paths) -6.1 ps (5 wbf_data pin registers) / +4.5 ps at FF on the flow's extraction; each round routed clean on its first start
+thelxinoe_mc_grt_18,thelxinoe_mc,5_1_grt,-0.0163,-0.0163,0.0045,0,,188408,85187,3f1acb4,present RTL from the tree to global routing on views of route run 21's final database; mc_rst_n recovery met (+78 ps); one setup miss inside u_cfg_sync (access_addr[7] into state[4]); hold met at FF; no overflow; not routed

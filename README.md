@@ -8,13 +8,13 @@ The top, `thelxinoe_mc`, holds the four mesh-stop port pairs, the write buffers 
 
 ![Partition after detailed routing](doc/images/mc_channel_route.png)
 
-The pictures are the top after detailed routing in run thelxinoe_mc_route_4, of earlier RTL, as the flow's final report draws it, and the partition of the present RTL after detailed routing in route run 20, drawn by `flow/common/picture.tcl` from its final database before the ECO. The top shows the four partitions in the south row around the PLL keep-out, and the SRAM groups with the top's logic in the north band, with 2,282 router violations left after three passes along the north band's south edge and at the SRAMs' pin edges. The partition of route run 20 has no router violation left.
+The pictures are the top after detailed routing in run thelxinoe_mc_route_4, of earlier RTL, as the flow's final report draws it, and the partition of the present RTL in route run 21, drawn by `flow/common/picture.tcl` from its final database after the ECO. The top shows the four partitions in the south row around the PLL keep-out, and the SRAM groups with the top's logic in the north band, with 2,282 router violations left after three passes along the north band's south edge and at the SRAMs' pin edges. The partition of route run 21 has no router violation left.
 
 ## Status
 
 The figures below come from main at the commit that last changed this section, and each names its run.
 
-**Not signed off.** Neither level gives SIGNOFF PASS. The partition of the present RTL has been laid out through detailed routing and its two-round ECO (route run 20), whose final report meets setup and hold on extracted parasitics; the top of the present RTL has been taken to global routing on views of that partition's final database (run thelxinoe_mc_grt_16). Release 1.0 has not been made.
+**Not signed off.** Neither level gives SIGNOFF PASS. The partition of the present RTL has been laid out from an empty build folder through its three-round ECO (route run 21), and its whole sign-off run gives SIGNOFF FAIL on setup at SS (-6.2 ps on 5 `wbf_data` pin registers) and on its mutants (25 of 30, 26 needed), with every other check passing. The top of the present RTL has been taken to global routing on views of that partition's final database (run thelxinoe_mc_grt_18), where hold is met and setup misses by 16.3 ps on one path inside `u_cfg_sync` on the flow's own timing; it has not been routed. Release 1.0 has not been made.
 
 RTL changes since route run 16, each with a bench case that fails on the RTL before it:
 
@@ -31,52 +31,51 @@ RTL changes since route run 16, each with a bench case that fails on the RTL bef
 
 Layout of the present RTL:
 
-- Route run 20 (RTL of 52ed1da, flow of 25828d3) took the partition from synthesis to its final stage (runs/mc_channel_route_20.rst). Its repairs from the tree on estimate wires with values fitted to route run 19's extraction (capacitance per um of M2 to M5 7 to 16% higher, the placement estimate's resistance 1.5 times), and global placement holds a band east of the centre (x 95 to 128 um, y 98 to 125 um) to half its sites. Synthesis gave 92,047 cells; global routing ended without overflow at setup +5.0 ps at SS and hold -14.2 ps at FF (149 endpoints); detailed routing was clean after eight passes in 30 minutes on 12 threads; the final stage reads setup -14.5 ps at SS (14 endpoints, total -67.9 ps) and hold -11.9 ps at FF (107) on extracted parasitics, against -52.1 ps and -41.0 ps in route run 19.
-- Two earlier tries of route run 20 were stopped at global routing. With the fitted values in placement too, and then with placement on the platform's values but no band, the hook's last full global route took long nets of the request-address compare logic round an overflowing spot east of the centre at up to three times their length, and setup read -670.8 ps and -403.3 ps at SS. Less held back on M3 and M5 in that spot made the overflow ten times larger.
-- The ECO's first round (variant `eco1`) repaired 16 setup and 75 hold endpoints with 242 cells, gave copies of their leaf buffer to far registers in groups within 20 um, and routed clean on its first start; its final report reads setup -23.8 ps at SS (24 endpoints, worst `scan_in[3]` into `u_txn_queues.wslot[10][4]`) and hold +0.2 ps at FF, against +5.0 ps and +0.3 ps on its estimates. The second round (variant `eco`, the database that the views and sign-off read) repaired on the first round's extraction with 34 cells, useful skew on 27 registers, and routed clean on its second start; its final report reads setup +2.2 ps at SS and hold +0.1 ps at FF, on the flow's extracted parasitics.
-- Route run 19 (RTL before the self-refresh entry mends, 8fab420) and its ECOs are in runs/mc_channel_route_19.rst: its final stage read -52.1 ps and -41.0 ps, and its second ECO -48.9 ps at SS and -56.8 ps at FF.
-- The top of the present RTL went to global routing on views of route run 20's final stage before its ECO (run thelxinoe_mc_grt_15, runs/thelxinoe_mc_grt_15.rst), and again from its tree on views of the database after the ECO (run thelxinoe_mc_grt_16): 85,187 cells, no overflow, hold met at FF (+4.7 ps), and setup -23.4 ps at SS only on the recovery of `mc_rst_n` into its synchronizer (2 endpoints; -30.8 ps on the earlier views). The last detailed route of the top, on views of route run 19 (RTL before the self-refresh entry mends), read 45,768 violations after its first pass and 6,073 after its second, and was stopped in its third pass, with no routed database.
-
-Route run 16, on the RTL of f816803, is the last partition with sign-off figures on a routed database: setup -38.4 ps at SS, output setup -4.7 ps, hold -10.3 ps at FF and 23 slew pins on one net, with routing, drc (52 windows), lvs and clocks passing (runs/mc_channel_route_16.rst). Route runs 9 to 19 and their trials are in runs/.
+- Route run 21 (runs/mc_channel_route_21.rst) took the partition from synthesis to its final stage on the flow of 25828d3 (`make ch-final CH_CORES=12` on b6c3159), then through three ECO rounds on 3f1acb4 (`make ch-eco CH_CORES=8`). Synthesis to global routing repeated route run 20 exactly (92,047 cells; global routes at setup +5.0 ps at SS and hold -14.2 ps at FF, no overflow). Detailed routing ended clean after nine passes in 28 minutes on 12 threads, and the final stage reads -9.9 ps at SS (10 endpoints) and -11.5 ps at FF (86) on extracted parasitics.
+- The ECO's useful skew keeps the clock of every register on a path from a port, scan inputs included, and its delay-cell step mends endpoints within the 6 ps hold margin. Its rounds read, on the flow's extraction: -23.0 ps at SS and -2.4 ps at FF after the first, -21.5 ps and +3.7 ps after the second, and -6.1 ps (5 endpoints) and +4.5 ps after the third, which first takes out delay cells that paths short of setup no longer need for hold. Each round routed clean on its first start. The database after the third round (variant `eco`) is the one that the views and sign-off read.
+- Every setup miss left is a `wbf_data` pin register behind delay cells for hold. Their clock leaf is mostly wire, so it comes 34 ps before the mean of the port registers at SS and 51 ps after it at FF, and the window between setup at SS and hold at FF is about as wide as the error of one ECO round's estimates.
+- The top went from synthesis to global routing with its reset synchronizers beside their pins (run thelxinoe_mc_grt_17, on views of route run 21 before detailed routing), and again from its tree on views of route run 21's final database (run thelxinoe_mc_grt_18): 85,187 cells, no overflow, setup -16.3 ps (1 endpoint, inside `u_cfg_sync`) at SS and hold +4.5 ps at FF. The recovery of `mc_rst_n` into its synchronizer, which missed by 23.4 ps in run thelxinoe_mc_grt_16, is met. The last detailed route of the top, on views of route run 19 (earlier RTL), was stopped in its third pass with 6,073 violations.
 
 Runs and commits behind the figures:
 
-- RTL and bench: `.ci/run` on clean clones of f91663d and of b145da9 with an empty HOME (exit code 0 both times, the same figures; its function sign-off: design 14 of 14, bench 17 of 17 and coverage pass, mutants open at 25 of 30 with the same five survivors as before and control passing; its step that tries survivors for equivalence was killed both times (yosys exited with -9) beside the partition's runs and sign-off, so no survivor was judged equivalent; `make formal` and `make model-test` pass in it); `signoff run signoff/thelxinoe_mc.toml --only design,bench` on the bench cases' branch (c97dc78, the RTL of 52ed1da): design and bench 17 of 17 pass, run `self_refresh` in 3.3 s; `make formal` on 52ed1da; bench runs with seeds 1 to 12 on 8fab420 and seeds 1 to 6 of run `self_refresh` on c97dc78, outside sign-off; `make model` on 60542e9
-- partition layout: route run 20 (25828d3, synthesis to the final stage and the two-round ECO; its first two tries on f91663d and 1a6e4a3 stopped at global routing); route run 19 (8fab420, synthesis to the final stage; ECO on the flow of e109a42 to 7017a34; second ECO on f616ae4, its first round before that commit's grouping of far registers); route run 18 (4dae168) and its ECO trial on e109a42; route run 16 (the ECO on 121029a, report again on f816803)
-- top layout: run thelxinoe_mc_grt_16 (60b1c72, tree to global routing on views of route run 20's ECO database); run thelxinoe_mc_grt_15 (60f6413, synthesis to global routing on the present RTL); run thelxinoe_mc_grt_14 (8fab420, synthesis to global routing); run thelxinoe_mc_grt_12 (f816803); route run 4 (6acfda7), the last routed top
-- partition sign-off: `signoff run signoff/mc_channel.toml --only slack,clocks,electrical -j 4` on 8f42d7c (route run 20's ECO database, its second round; SIGNOFF FAIL): setup passes in both modes at every corner (worst +1.0 ps), hold fails by 0.8 ps at FF on 1 of 39,987 endpoints in both modes (`wbf_data[15]` into `u_wr_path.pin_data[15]`), slew passes, clock-pin slew passes, and port skew fails at SS on 1 of 1,385 port registers (67.0 ps against 55.6 ps, `u_txn_queues.wslot[10][4]`, whose scan input comes from `scan_in[3]` and which the ECO's useful skew clocked later); it also failed on the three pending rows that no longer had a miss (setup at SS, slew, clock-pin slew at TT), which are now removed; the other checks were not run on this database by this command; a whole `signoff run signoff/mc_channel.toml --record -j 4` on the same database, started beside it, was killed by the kernel's out-of-memory handler (17.7 GB) about half an hour in, after `.ci/run` and the top's tree stage started beside it, so it gave no verdict and no row in runs/signoff.csv (before that, lock, design, size, structure, placement, grid, crossings, equiv, lvs, parasitics and corners had passed, and slack and electrical failed as above); `signoff run signoff/mc_channel.toml --only slack,clocks,electrical -j 4` on f616ae4 (route run 19's second ECO, its second round): slack OPEN under its pending rows (setup -48.9 ps at SS on 24 endpoints; hold -68.5 ps at SS on 1, -56.1 ps at TT on 2, -56.5 ps at FF on 4, `req_tag[4]` into `u_req_in.in_tag[4]`), electrical FAIL on 2 data pins over the 320 ps slew limit (369.1 ps at `u_rd_path.ret_tag[2]`), clocks OPEN under their pending rows (port skew 81.8 ps against 55.6 ps at SS on 5 port registers, `u_req_in.in_tag[4]`; clock-pin slew 63.2 ps at TT on 6 pins); the other checks were not run on this database; `signoff run signoff/mc_channel.toml --record -j 4` on 1c19d22 (route run 19's first ECO, its second round), stopped in its mutant check at the landing mark after 65 minutes, so with no verdict and no row in runs/signoff.csv; mutants, goals, levels and record did not run. Lock, design, size, structure, placement, grid, crossings, lvs, parasitics, corners, equiv, exceptions, constrained, sdc, coverage, bench, power, ir, routing, rtl, gatesim and drc passed. Slack failed on setup (-81.1 ps at SS) and hold (-19.7 ps at FF, -16.6 ps at TT, -9.6 ps at SS), and clocks failed on port skew (78.6 ps against 55.6 ps at SS on 6 port registers) and clock-pin slew at TT (74.1 ps on 11 pins). Electrical and the output setup item failed only on their stale pending rows, which are now removed; `signoff run signoff/mc_channel.toml -j 4` on f816803 (route run 16's ECO database); `signoff run signoff/mc_channel.toml --record -j 4` on 6028c52 (route run 7)
-- top sign-off: `signoff run signoff/thelxinoe_mc.toml --record -j 8` on 6ba2ef5 (route run 3); on 6acfda7 (route run 4) stopped with the machine after 14 checks
-- own checks: `make check-floorplan-selftest` and `make top-check-floorplan` (the top's pin placement database built from the partition's CI placement, on b4846eb); `make top-clock` and `make scan-shift-top` on route run 4; `make check-targets` on route run 3; `make flat-timing` on feab995 (route run 3); `make scan-shift` on route run 8
+- partition layout: route run 21 (b6c3159 to the final stage, ECO rounds on 6feccc1 and 3f1acb4); earlier runs and trials are in runs/
+- partition sign-off: `signoff run signoff/mc_channel.toml --record -j 4` on 3f1acb4 (route run 21's final database, alone on the machine, 61 minutes; SIGNOFF FAIL). Lock, placement, size, structure, design, crossings, grid, lvs, equiv, bench, electrical, parasitics, corners, coverage, power, routing, ir, gatesim, exceptions, constrained, sdc, rtl and drc (52 of 260 windows) pass. Slack fails on setup at SS in the functional mode (-6.2 ps on 5 of 39,987 endpoints, `wbf_data[34]` into `u_wr_path.pin_data[34]`); hold passes in both modes at every corner. Mutants fail at 25 of 30 (4 others proved equivalent, control passing). Clocks and slack also failed on the pending rows for hold at FF and port skew at SS, which no longer had a miss and are removed. The goal on the outline stays open, and runs/signoff.csv holds the run's figures. The setup and mutant misses are now pending rows
+- top layout: runs thelxinoe_mc_grt_18 (tree to global routing on views of route run 21's final database) and thelxinoe_mc_grt_17 (7584c65, synthesis to global routing); route run 4 (6acfda7), the last routed top, of earlier RTL
+- top sign-off: `signoff run signoff/thelxinoe_mc.toml --record -j 8` on 6ba2ef5 (route run 3), of earlier RTL
+- RTL and bench: `.ci/run` on a clean clone of 7584c65 with an empty HOME (exit code 0; bench 17 of 17 and coverage pass, and the top's mutants stay open at 25 of 30 with the same five survivors; its step that tries survivors for equivalence was killed (yosys exited with -9) beside the partition's ECO, so no survivor was judged equivalent); `make formal` and `make model-test` pass in it; `make model` on 60542e9
+- own checks: `make check-floorplan-selftest` and `make top-check-floorplan` in `.ci/run` on 7584c65; `make top-clock` and `make scan-shift-top` on route run 4; `make check-targets` on route run 3; `make flat-timing` on feab995 (route run 3); `make scan-shift` on route run 8
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, partition | positive | present RTL: +5.0 ps on global routes, -14.5 ps on extraction before the ECO (14 endpoints), -23.8 ps after the ECO's first round (24), +2.2 ps after its second; +1.0 ps in sign-off on that database, met in both modes at every corner; RTL of 8fab420: -48.9 ps after route run 19's second ECO | route run 20 (flow's own timing); sign-off on 8f42d7c |
-| Hold at FF, partition | positive | present RTL: -14.2 ps on global routes, -11.9 ps on extraction before the ECO (107 endpoints), +0.2 ps after the ECO's first round, +0.1 ps after its second; -0.8 ps at FF in sign-off on that database on 1 endpoint (`wbf_data[15]` into `u_wr_path.pin_data[15]`), met at SS and TT; RTL of 8fab420: -56.8 ps after route run 19's second ECO | route run 20 (flow's own timing); sign-off on 8f42d7c |
-| Slew, partition | 320 ps | none over on route run 20's ECO database; RTL of 8fab420: 2 data pins over (route run 19, second ECO) | sign-off electrical check on 8f42d7c and f616ae4 |
-| Setup at SS, top | positive | -23.4 ps on global routes, only the recovery of `mc_rst_n` into its synchronizer (2 endpoints), on views of route run 20 after its ECO | run thelxinoe_mc_grt_16 (flow's own timing) |
-| Hold, top | positive | func +4.7 ps at FF on global routes on views of route run 20 after its ECO; shift -33.3 ps at SS on an earlier trial's global routes | runs thelxinoe_mc_grt_16 and thelxinoe_mc_grt_6 (flow's own timing) |
-| Router violations | none | partition: 0 after detailed routing and 0 after the ECO's first round on the present RTL (route run 20); top not routed on the present RTL | route run 20 |
-| Global-route overflow | none | partition 0 and top 0 on the present RTL | route run 20, run thelxinoe_mc_grt_16 |
+| Setup at SS, partition | positive | -6.2 ps on 5 `wbf_data` pin registers in sign-off on route run 21's final database (the flow's extraction: -9.9 ps before the ECO, -6.1 ps after its third round); met in the shift mode and at TT and FF | sign-off on 3f1acb4; route run 21 |
+| Hold at FF, partition | positive | met in both modes at every corner in sign-off on route run 21's final database (the flow's extraction: -11.5 ps before the ECO, +4.5 ps after its third round) | sign-off on 3f1acb4; route run 21 |
+| Slew, partition | 320 ps | none over | sign-off electrical check on 3f1acb4 (route run 21) |
+| Setup at SS, top | positive | -16.3 ps (1 endpoint, inside `u_cfg_sync`) on global routes on views of route run 21's final database | run thelxinoe_mc_grt_18 (flow's own timing) |
+| Hold, top | positive | func +4.5 ps at FF on global routes on views of route run 21's final database; shift -33.3 ps at SS on an earlier trial's global routes | runs thelxinoe_mc_grt_18 and thelxinoe_mc_grt_6 (flow's own timing) |
+| Router violations | none | partition: 0 after detailed routing and after each ECO round, and sign-off's routing check passes (route run 21); top not routed on the present RTL | route run 21; sign-off on 3f1acb4 |
+| Global-route overflow | none | partition 0 and top 0 on the present RTL | route run 21, run thelxinoe_mc_grt_18 |
 | `mc_clk` insertion delay | at most 600 ps | 543.0 ps at SS, 368.6 ps at FF | `make top-clock`, route runs 4 and 7 |
 | Skew within a partition | 80 ps | 51.6 ps at SS, 47.5 ps at FF | `make top-clock`, route runs 4 and 7 |
 | Skew across the hierarchy | 100 ps | 68.8 ps at SS, 57.0 ps at FF | `make top-clock`, route runs 4 and 7 |
 | Regional gate outputs | within 25 ps | 0.6 ps | `make top-clock`, route runs 4 and 7 |
 | SRAM clock ahead of its input registers | 40 to 60 ps | 58.0 to 111.9 ps at SS (missed) | `make top-clock`, route runs 4 and 7 |
 | Flat timing across the hierarchy | positive | func setup -92.1 ps at SS, hold -13.3 ps at FF; shift hold -474.2 ps at SS | `make flat-timing` on feab995, route run 3 |
-| Partition outline | goal 23,400 um2 | 25,350 um2 (128.088 x 197.910 um) at 58% in route run 20's floorplan; 24,404 um2 in sign-off on the RTL of f816803 | route run 20's floorplan; sign-off on route run 16's ECO database |
-| Top die | goal 177,500 um2 | 188,408 um2 (643.734 x 292.680 um) on route run 20's partition; 177,447 um2 on route run 8's | runs thelxinoe_mc_grt_15 and thelxinoe_mc_grt_6 |
+| Partition outline | goal 23,400 um2 | 25,350 um2 (128.088 x 197.910 um) at 58% (goal open in sign-off) | sign-off on 3f1acb4 (route run 21) |
+| Top die | goal 177,500 um2 | 188,408 um2 (643.734 x 292.680 um) on route run 21's partition; 177,447 um2 on route run 8's | runs thelxinoe_mc_grt_18 and thelxinoe_mc_grt_6 |
 | Partition utilization at start | 58% | 58% (65% after the tree) | route run 9's floorplan and tree reports |
 | SLVT share | at most 25% | partition 9.7% (route run 8), top 5.94% (route run 3) | final report of route run 8; `make check-targets` |
 | Static IR drop, top + partition | 2.5% (2.0 + 0.5) | summed 1.71% (VDD) and 1.70% (VSS) | `make check-targets` on route runs 7 and 3 |
 | Throughput, worst channel | at most 2.0 cycles per line | 2.000 on the read and write streams, 2.164 with refresh counted, 9.494 mixed | sign-off bench in `.ci/run` on f91663d (run `+test=workload`) |
 | Coverage, lines and branches | 90% | 100.0% and 99.5% | sign-off `coverage` in `.ci/run` on f91663d |
-| Mutants caught, partition | 26 of 30, 14 of 20 | not run on the present RTL; 26 of 30 and 15 of 20 on 5160c8c | `--only design,bench,mutants -j 2` of mc_channel on 5160c8c |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 25 of 30 over all modules (4 others proved equivalent), control passing, on the present RTL | sign-off on 3f1acb4 (route run 21) |
 | Mutants caught, top | 26 of 30, 14 of 20 | 25 of 30, with the survivors of 60542e9; control 15 of 20 | sign-off `mutants` in `.ci/run` on f91663d (11 minutes) |
-| Synthesized size, partition | 109,500 cells (1.5 x 73,000) | 92,047 cells in all (13,048.7 um2) | route run 20's synthesis |
+| Synthesized size, partition | 109,500 cells (1.5 x 73,000) | 92,047 cells in all (13,048.7 um2); sign-off `size` passes | route run 21's synthesis; sign-off on 3f1acb4 |
 | Synthesized size, top | 93,000 cells (1.5 x 62,000) | 85,621 cells in all (sign-off `size` passes) | `signoff run --only size` on the top's synthesis of the RTL of e22c1e8 |
 
 Closed:
 
+- the recovery of `mc_rst_n` into its synchronizer at the top: the reset synchronizers and their port buffers now sit beside their pins on the west edge (met on global routes in runs thelxinoe_mc_grt_17 and 18)
+- the partition's hold and port skew in sign-off: both pass in route run 21's whole sign-off run, with the ECO's useful skew keeping the clock of scan-input registers and its delay-cell step mending endpoints within the hold margin
 - the ownership races, the DDR5 command encoding, the bank and turnaround holds (a waited-on core write's included), the refresh guard against controller updates, held snoops, and the self-refresh entry with a parked request or a PHY update under way, each mended in the RTL with a bench case that fails before it (see above)
 - Interface, section Ownership: the mesh may hold a snoop only until read data that left the port ahead of it has reached its agent, since a `snp_ready` that waits on a request to the controller can deadlock
 - the partition ECO's stalled route (a second route in the same session after DRT-1231): the ECO starts again with the pin's net listed, and routed clean on route run 18's trial and on route run 19's first round
@@ -84,7 +83,6 @@ Closed:
 - the top's floorplan check: keep-out size and place on the south edge, the pin side of every port group, channel widths including the write-buffer pairs, macro overlap and orientation, seen to fail on a bad input of each kind, in CI on the top's pin placement and in `make signoff`
 - specification, interface, protocol models, review tables and reference model (doc/, model/)
 - the throughput target: 2.000 cycles per line on both streams of the workload run, after the ownership-cache rate fix and `QUEUE_DEPTH` 5
-- the partition's mutants on the RTL of 5160c8c (26 of 30 and 15 of 20); not run on the present RTL
 - the refresh interval of `T_REFI` cycles and the fifth owed refresh against the banks and against controller updates
 - full RTL of both levels and the top-level testbench, whose seventeen checks all pass at sign-off's seed
 - coverage of lines and branches in CI, and the four-state X check (`make xcheck`)
@@ -94,12 +92,13 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure where sign-off judges it:
 
-- the layout of the present RTL at both levels: on route run 20's ECO database, the partition's hold at FF (-0.8 ps on the `wbf_data[15]` pin register) and port skew at SS (67.0 ps on `u_txn_queues.wslot[10][4]`, which the ECO clocked later because it counted only non-scan ports as port registers; the ECO of 29ce0ac now counts the scan ports' registers too, but has not run), then a whole sign-off run with `--record`; and the top's detailed routing, ECO and sign-off on views of the partition's final database, and its `mc_rst_n` recovery miss
-- the partition's hold and port skew misses above, each under its pending row with route run 20's figure; the run record check fails until a run with `--record` writes runs/signoff.csv again
-- the top's mutants: 25 of 30 over all modules on the present RTL (`.ci/run` on f91663d) as on 60542e9, one short of 26. The `dram_rules` run now catches survivors 27 and 28 of the draw on 85b3370, in the new hold logic. Survivor 5 reads slot 8 of the return slots for subchannel 0, which only subchannel 1 requests ever take, so no input reaches it (by reading, with no proof); 0 and 8 are unreachable by the unit proofs `own_cache_fill` and `wr_path_line_read`, 14 is a write-buffer slot above the 45 that can ever be in use (specification, Write buffer), and 15 (`u_wbuf3.u_low`'s chip enable held on) only writes the holding register's line again into its own slot. No bench case can catch any of the five, so the bench stays at 25 on this draw
+- the partition's setup at SS: -6.2 ps on 5 `wbf_data` pin registers in sign-off on route run 21's final database, whose clock leaf leaves too narrow a window between setup at SS and hold at FF (under its pending row)
+- the partition's mutants: 25 of 30 on the present RTL, one short of 26, with survivors in the hold logic of `txn_handler`, the bank lookup of `rd_path` and the timers of `bank_state`; no bench case has been written for them yet (under its pending row)
+- the top's setup miss on global routes inside `u_cfg_sync` (-16.3 ps at SS, `access_addr[7]` into `state[4]`, run thelxinoe_mc_grt_18), then its detailed routing, ECO and sign-off on views of the partition's final database; the last detailed route of the top was stopped with 6,073 violations on earlier RTL
+- the top's mutants: 25 of 30 over all modules on the present RTL (`.ci/run` on f91663d and on 7584c65) as on 60542e9, one short of 26. The `dram_rules` run now catches survivors 27 and 28 of the draw on 85b3370, in the new hold logic. Survivor 5 reads slot 8 of the return slots for subchannel 0, which only subchannel 1 requests ever take, so no input reaches it (by reading, with no proof); 0 and 8 are unreachable by the unit proofs `own_cache_fill` and `wr_path_line_read`, 14 is a write-buffer slot above the 45 that can ever be in use (specification, Write buffer), and 15 (`u_wbuf3.u_low`'s chip enable held on) only writes the holding register's line again into its own slot. No bench case can catch any of the five, so the bench stays at 25 on this draw
 - the top's slew after the tree (the SRAM clock drivers' inputs fed over about 210 um by each half's SRAM tap), the SRAM lead, and the M7 trunk rule, last judged on earlier RTL
 - both die-area goals, which the outline at 58% misses since `QUEUE_DEPTH` 5 (the present RTL adds about 4% of cell area to the partition)
-- flat timing on final databases of both levels, and the hand-off views on final databases
+- flat timing on final databases of both levels, and the top's hand-off views; the partition's views were written from route run 21's final database and read back clean (`make views-ch`, then `make views-check-one VIEWS_DESIGN=mc_channel` and `make views-same-abstract`, on 3f1acb4)
 - `make signoff` in one piece from an empty build folder within 6.5 hours
 
 Weaknesses found and not mended:
@@ -112,7 +111,8 @@ Weaknesses found and not mended:
 - The bank and turnaround holds are registered, so a core `RD` that is already legal can leave one or two cycles after a hold starts.
 - The beats of a line do not always leave the partition in consecutive cycles (a write-back reading the return buffer, or no return credit, holds beat 1); Interface says only that they leave in order.
 - The hold of a waited-on core write is checked in one case of the `ordering` run, which writes without a probe; its probe read and its write from a return slot have no bench case, and the DDR5 model's running bank-hold check covers I/O writes only.
-- On route run 19 the ECO's hold repair could not fit the windows of port registers whose clock was late against the mean at FF and early at SS (a delay cell adds 2.5 times as much at SS as at FF); route run 20's first round met hold at FF, so this is not seen on the present RTL. The ECO's slow-corner estimates for the nets it changes are still about 29 ps optimistic with the fitted wire values (+5.0 ps against -23.8 ps in route run 20's first round).
+- The ECO cannot fit the windows of port registers whose clock is late against the mean at FF and early at SS (a delay cell adds about 2.3 times as much at SS as at FF): on route run 21 these are the `wbf_data` pin registers, whose leaf is mostly wire. A leaf for them whose delay scales with the corners as the others do has not been tried. The ECO's slow-corner estimates for the nets it changes are still 10 to 30 ps optimistic with the fitted wire values (+3.6 ps against -6.1 ps in route run 21's third round, -8.7 ps against -23.0 ps in its first).
+- Detailed routing of the partition does not repeat exactly on the same global routes and thread count: route run 21 took nine passes where route run 20 took eight, and its final stage read -9.9 ps at SS against -14.5 ps.
 - The ECO's useful skew is judged on estimates for the new clock nets, and its clock copies on a routed clock tree can add long input wires; route run 19's second ECO was not compared with a run without them.
 - The partition's resumed route (`route_resume.tcl`) still retries in the same session after DRT-1231, which left the ECO's stalled route; it was not used on route run 19.
 - The self-refresh cases see the clock stop only through `TOP_STATUS` reads, their PHY update requests fail on the RTL before the mend only at 20 and 21 cycles after the port closes, a PHY update requested in self-refresh is not checked after the next wake, and their timings do not change with `+seed`. The path in which a request parks just as the port closes (`CHANNEL_SR_REQ` back to `CHANNEL_RUN`) is reached by the bench (branch coverage of `.ci/run` on f91663d), but no case checks its outcome on its own.
