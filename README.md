@@ -42,8 +42,8 @@ Runs and commits behind the figures:
 - partition sign-off: `signoff run signoff/mc_channel.toml --record -j 4` on 3f1acb4 (route run 21's final database, alone on the machine, 61 minutes; SIGNOFF FAIL). Lock, placement, size, structure, design, crossings, grid, lvs, equiv, bench, electrical, parasitics, corners, coverage, power, routing, ir, gatesim, exceptions, constrained, sdc, rtl and drc (52 of 260 windows) pass. Slack fails on setup at SS in the functional mode (-6.2 ps on 5 of 39,987 endpoints, `wbf_data[34]` into `u_wr_path.pin_data[34]`); hold passes in both modes at every corner. Mutants fail at 25 of 30 (4 others proved equivalent, control passing). Clocks and slack also failed on the pending rows for hold at FF and port skew at SS, which no longer had a miss and are removed. The goal on the outline stays open, and runs/signoff.csv holds the run's figures. The setup and mutant misses are now pending rows
 - top layout: runs thelxinoe_mc_grt_18 (tree to global routing on views of route run 21's final database) and thelxinoe_mc_grt_17 (7584c65, synthesis to global routing); route run 4 (6acfda7), the last routed top, of earlier RTL
 - top sign-off: `signoff run signoff/thelxinoe_mc.toml --record -j 8` on 6ba2ef5 (route run 3), of earlier RTL
-- RTL and bench: `.ci/run` on a clean clone of 7584c65 with an empty HOME (exit code 0; bench 17 of 17 and coverage pass, and the top's mutants stay open at 25 of 30 with the same five survivors; its step that tries survivors for equivalence was killed (yosys exited with -9) beside the partition's ECO, so no survivor was judged equivalent); `make formal` and `make model-test` pass in it; `make model` on 60542e9
-- own checks: `make check-floorplan-selftest` and `make top-check-floorplan` in `.ci/run` on 7584c65; `make top-clock` and `make scan-shift-top` on route run 4; `make check-targets` on route run 3; `make flat-timing` on feab995 (route run 3); `make scan-shift` on route run 8
+- RTL and bench: `.ci/run` on clean clones of 7584c65 and of bac2496 with an empty HOME (exit code 0 both times; bench 17 of 17 and coverage pass, and the top's mutants stay open at 25 of 30 with the same five survivors; no survivor was judged equivalent, since the step that tries them was killed (yosys exited with -9) beside the partition's ECO on 7584c65 and, alone on the machine on bac2496, reported the design too large); `make formal` and `make model-test` pass in it; `make model` on 60542e9
+- own checks: `make check-floorplan-selftest` and `make top-check-floorplan` in `.ci/run` on 7584c65 and bac2496; `make top-clock` and `make scan-shift-top` on route run 4; `make check-targets` on route run 3; `make flat-timing` on feab995 (route run 3); `make scan-shift` on route run 8
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
